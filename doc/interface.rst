@@ -1,0 +1,460 @@
+Imlay-FRR interface
+===================
+
+This document gives every port and register of Imlay-FRR, the word format of
+every table, and the outcome wherever two requests can meet on one address or
+resource. You can verify the design from it alone. Bits are numbered with 0
+as the least significant bit, and byte 0 of every bus is its most significant
+byte.
+
+Clocks and resets
+-----------------
+
+=============  ======  ==========================================================
+Port           Dir     Description
+=============  ======  ==========================================================
+``clk``        in      Core clock, 0.941 ns in ``func`` and 10 ns in ``shift``
+``rst_n``      in      Core reset, active low, asynchronous assertion
+``apb_clk``    in      APB clock, 5.0 ns in ``func`` and 10 ns in ``shift``,
+                       asynchronous to ``clk``
+``apb_rst_n``  in      APB reset, active low, asynchronous assertion
+=============  ======  ==========================================================
+
+Each reset is released through a reset synchronizer in its own domain. The
+core reset then passes two more ``clk`` flops before it drives any register,
+so its assertion is synchronous and timed as well. The APB reset passes two
+more ``apb_clk`` flops in the same way.
+
+Lane inputs
+-----------
+
+Each of the four lanes (k = 0 to 3) takes one header per cycle.
+
+===========================  ======  ============================================
+Port                         Width   Description
+===========================  ======  ============================================
+``lane{k}_in_valid``         1       A header is present
+``lane{k}_in_header``        320     The 40-byte IPv6 header, byte 0 in bits
+                                     319:312
+``lane{k}_in_group``         8       Next-hop group ID
+``lane{k}_in_length``        16      Total length of the packet in bytes,
+                                     including its 40-byte header
+===========================  ======  ============================================
+
+Upstream leaves ``lane{k}_in_valid`` low in at least one cycle of every 64.
+The design relies on that bubble for table writes and counter reads. A lane
+with no bubble keeps working, but table writes to it and counter reads of it
+wait until a bubble comes.
+
+Lane inputs are ignored while the core is in reset. The first header accepted
+after a core reset is the one sampled on the seventh rising edge of ``clk``
+after ``rst_n`` rises, in every lane. This holds when ``rst_n`` rises at least
+a setup time before a ``clk`` edge, which is then the first edge counted.
+
+Lane outputs
+------------
+
+==============================  ======  =========================================
+Port                            Width   Description
+==============================  ======  =========================================
+``lane{k}_out_valid``           1       A result is present
+``lane{k}_out_data``            832     The 104-byte output bus, byte 0 in bits
+                                        831:824
+``lane{k}_out_bytes``           7       Valid bytes from byte 0: 40, 80 or 104
+``lane{k}_out_port``            6       Egress port
+``lane{k}_out_next_hop``        16      Next hop
+``lane{k}_out_repaired``        1       The header was encapsulated for repair
+``lane{k}_out_drop``            1       The selected slot is not valid and the
+                                        header must be discarded
+==============================  ======  =========================================
+
+A lane gives one result for every header, in order. The result of a header
+sampled on edge n leaves the output register on edge n + 10 and is sampled by
+the receiver on edge n + 11, so the lane latency is 11 cycles. Every output
+is driven from a register. When ``out_valid`` is low the other outputs are
+undefined. Bytes beyond ``out_bytes`` are zero.
+
+APB3
+----
+
+===================  ======  ======  ===========================================
+Port                 Dir     Width   Description
+===================  ======  ======  ===========================================
+``apb_sel``          in      1       Select
+``apb_enable``       in      1       Access phase
+``apb_write``        in      1       Write
+``apb_addr``         in      12      Byte address; bits 1:0 are ignored
+``apb_wdata``        in      32      Write data
+``apb_rdata``        out     32      Read data
+``apb_ready``        out     1       Low while the APB domain is in reset,
+                                     high otherwise
+``apb_slverr``       out     1       Error response, valid in the access phase
+===================  ======  ======  ===========================================
+
+Every access takes the two cycles of APB3 with no wait state. While
+``apb_rst_n`` holds the APB domain in reset, ``apb_ready`` is low, so no
+transfer completes.
+
+Port status and scan
+--------------------
+
+===================  ======  ======  ===========================================
+Port                 Dir     Width   Description
+===================  ======  ======  ===========================================
+``port_status``      in      64      Bit p is 1 while egress port p is up;
+                                     asynchronous
+``scan_en``          in      1       Scan shift enable; 0 in ``func``
+``scan_in``          in      37      Scan chain inputs
+``scan_out``         out     37      Scan chain outputs
+===================  ======  ======  ===========================================
+
+Chains 8k to 8k + 7 run through lane k. Chains 32 to 35 hold the top's
+``clk`` registers and chain 36 its ``apb_clk`` registers. The chains are
+stitched after placement, so in the RTL ``scan_out`` is 0 and ``scan_in`` is
+unused.
+
+Registers
+---------
+
+All registers are 32 bits wide and sit in the APB domain. Fields not listed
+read as 0 and ignore writes.
+
+===========  ===================  ======  ========================================
+Address      Name                 Access  Fields
+===========  ===================  ======  ========================================
+0x000        ``ID``               RO      0x494D4652
+0x010        ``TW_TARGET``        RW      1:0 table: 0 group, 1 member, 2 repair
+                                          list, 3 lane configuration
+0x014        ``TW_LANES``         RW      3:0 lane mask
+0x018        ``TW_ADDRESS``       RW      7:0 table address
+0x020-0x03C  ``TW_DATA0-7``       RW      ``TW_DATAi`` holds bits 32i+31:32i of
+                                          the 256-bit write data
+0x040        ``COMMAND``          WO      1:0 opcode: 0 none, 1 table write,
+                                          2 counter read, 3 counter clear;
+                                          reads as 0
+0x044        ``STATUS``           RO      0 busy, 1 done, 2 failed,
+                                          3 core reset
+0x050        ``CNT_SELECT``       RW      1:0 lane, 13:8 egress port
+0x060        ``CNT_PACKETS_LO``   RO      Packet count, bits 31:0
+0x064        ``CNT_PACKETS_HI``   RO      Packet count, bits 63:32
+0x068        ``CNT_BYTES_LO``     RO      Byte count, bits 31:0
+0x06C        ``CNT_BYTES_HI``     RO      Byte count, bits 63:32
+0x070        ``LIVE_LO``          RO      Liveness vector, ports 31:0
+0x074        ``LIVE_HI``          RO      Liveness vector, ports 63:32
+===========  ===================  ======  ========================================
+
+All RW registers reset to 0 with ``apb_rst_n``, and so do the read-back
+registers at 0x060 to 0x074 and the ``done`` and ``failed`` bits.
+
+Commands
+~~~~~~~~
+
+Writing a nonzero opcode to ``COMMAND`` starts a command. ``STATUS.busy`` is 1
+from the cycle after the write until the command has finished and the
+handshake with the core has closed. It then returns to 0 with ``done`` set,
+or with ``failed`` set if a core reset cut the command short. Writing a new
+command clears ``done`` and ``failed``.
+
+============  ==================================================================
+Opcode        Action
+============  ==================================================================
+Table write   Sends the staged target, address and data to every lane in
+              ``TW_LANES``. The command finishes when every selected lane has
+              written its table. A mask of 0 finishes at once.
+Counter read  Captures the packet and byte counts of the lane and port in
+              ``CNT_SELECT`` together with the liveness vector, all in one
+              ``clk`` cycle, into the read-back registers. Reads of these
+              registers return that capture until the next counter read, so
+              the low and high halves of a count always belong together.
+Counter       Sets every packet and byte count of each lane in ``TW_LANES``
+clear         to zero.
+============  ==================================================================
+
+Access rules
+~~~~~~~~~~~~
+
+===================================================  ===========================
+Access                                               Outcome
+===================================================  ===========================
+Read or write of an address not in the table         ``apb_slverr``; reads 0;
+                                                     nothing changes
+Write to an RO register                              ``apb_slverr``; nothing
+                                                     changes
+Write to ``TW_*``, ``CNT_SELECT`` or ``COMMAND``      ``apb_slverr``; nothing
+while ``STATUS.busy`` is 1                           changes
+Write of a nonzero opcode while ``STATUS.core        ``apb_slverr``; no command
+reset`` is 1                                         starts
+Read of any register while busy                      Allowed; the read-back
+                                                     registers hold the last
+                                                     capture
+===================================================  ===========================
+
+Tables
+------
+
+Each lane has its own copy of every table, written through the table-write
+path. The write data is ``TW_DATA7`` to ``TW_DATA0`` as one 256-bit word
+``data[255:0]``.
+
+Group table (256 x 32, target 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Indexed by ``in_group``. The word is ``data[31:0]``.
+
+=======  =============================================================
+Bits     Field
+=======  =============================================================
+9:0      Base slot
+20:10    Slot count, 1 to 1,024. A count of 0 behaves as 1.
+31:21    Unused
+=======  =============================================================
+
+Member table (256 x 128, target 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1,024 slots are stored four to a word. Slot s is bits 32j+31:32j of word
+s[9:2], where j = s[1:0]. The word is ``data[127:0]``.
+
+=======  =============================================================
+Bits     Slot field
+=======  =============================================================
+15:0     Next hop
+23:16    Repair list index
+29:24    Egress port
+30       Unused
+31       Valid
+=======  =============================================================
+
+Repair-list table (256 x 256, target 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A repair list is stored across two 256 x 128 memories and is always written
+whole, both halves in the same cycle, so no header sees part of an old list
+and part of a new one. The word is ``data[255:0]``.
+
+=========  ===========================================================
+Bits       Field
+=========  ===========================================================
+255:224    Locator block
+223:128    uSIDs 0 to 5, uSID 0 in bits 223:208
+127:32     uSIDs 6 to 11, uSID 6 in bits 127:112
+31:28      uSID count, 0 to 12
+27:22      Unused
+21:16      Backup egress port
+15:0       Backup next hop
+=========  ===========================================================
+
+A count above the lane's ``USIDS`` parameter (6 to 12) is taken as
+``USIDS``, and uSID positions at or beyond the count are sent as zero.
+
+Lane configuration (target 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The address is ignored. The configuration has no reset, so you must write it
+before traffic.
+
+=========  ===========================================================
+Bits       Field
+=========  ===========================================================
+127:0      Source address of the encapsulation
+135:128    Hop limit of the encapsulation
+=========  ===========================================================
+
+Header processing
+-----------------
+
+Member selection
+~~~~~~~~~~~~~~~~
+
+The flow hash is the CRC-32 of IEEE 802.3 (reflected, initial value and
+final XOR 0xFFFFFFFF, the CRC of zlib) over 36 bytes: the source address
+(header bytes 8 to 23), the destination address (bytes 24 to 39), the flow
+label as three bytes with the top four bits zero, and the next header (byte
+6).
+
+With the group word's base b and count c, and the hash h:
+
+* h16 = h[31:16] XOR h[15:0]
+* slot = (b + ((h16 x c) >> 16)) mod 1,024
+
+The slot's egress port, repair list index, next hop and valid bit are read
+from the member table.
+
+Liveness and repair
+~~~~~~~~~~~~~~~~~~~
+
+================================  ===============================================
+Slot                              Result
+================================  ===============================================
+Valid, egress port up             Header unchanged at byte 0, 40 bytes, the
+                                  slot's port and next hop
+Valid, egress port down           Repaired: encapsulation and header, the repair
+                                  list's backup port and next hop, and one repair
+                                  event against the slot's (failed) port
+Not valid                         ``out_drop`` set, header unchanged at byte 0,
+                                  40 bytes, the slot's port and next hop, no
+                                  repair
+================================  ===============================================
+
+Only the slot's own port is checked. The backup port is used as given, up or
+down.
+
+Encapsulation
+~~~~~~~~~~~~~
+
+With n the uSID count after the limit above, the outer IPv6 header is:
+
+==================  ===========================================================
+Field               Value
+==================  ===========================================================
+Version             6
+Traffic class       Copied from the header
+Flow label          Copied from the header
+Payload length      ``in_length`` + 24 if n > 6, else ``in_length``; mod 65,536
+Next header         43 if n > 6, else 41
+Hop limit           Configuration
+Source address      Configuration
+Destination         Locator block, then uSIDs 0 to 5
+==================  ===========================================================
+
+With n > 6 a 24-byte segment routing header follows: next header 41, header
+extension length 2, routing type 4, segments left 1, last entry 0, flags 0,
+tag 0, and one 128-bit segment made of the locator block and uSIDs 6 to 11.
+The original header follows at byte 40 (80 bytes in all) or at byte 64 (104
+bytes).
+
+Repair events and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each repaired result adds one to the packet count and ``in_length`` + 40
+(without the segment routing header) or ``in_length`` + 64 (with it) to the
+byte count of its lane and failed port. Counts are 64 bits and wrap.
+
+Liveness monitor
+~~~~~~~~~~~~~~~~
+
+Each ``port_status`` line passes a two-flop synchronizer. A shared time base
+ticks once every 1,024 ``clk`` cycles. For each port the monitor keeps a
+live bit and a tick count, and in each cycle:
+
+* if the synchronized line equals the live bit, the count is cleared;
+* otherwise, on a tick, the count is raised by one, and when it reaches the
+  limit the live bit takes the line's value and the count is cleared.
+
+The limit is 2 ticks for a live port going down and 10 ticks for a port
+coming up. In the first cycle after a core reset ends, every live bit is
+loaded from its synchronized line, the counts are cleared and the time base
+restarts.
+
+The live bits are registered and reach every lane's decision through two
+more registers, 3 cycles in all. A header sampled by a lane on edge n is
+decided with the monitor output register's value after edge n + 3, in every
+lane alike.
+
+Outcomes where requests meet
+----------------------------
+
+======================================  =========================================
+Case                                    Outcome
+======================================  =========================================
+Table write against header reads        The write waits for the first cycle in
+                                        which that table's read stage holds no
+                                        header. Headers read before it see the
+                                        old word, headers after it the new one.
+Repair list rewritten while in use      Each result carries the whole old list
+                                        or the whole new list.
+Table write to a lane in reset          Dropped with the command (see resets)
+Configuration write                     Takes effect for all headers packed
+                                        from the cycle after the write. Each
+                                        result carries one configuration.
+Repair events to one port 1, 2 or 3     Every event is counted exactly once.
+cycles apart
+Counter read against events             The capture includes every event that
+                                        left the lane before the command was
+                                        written, and none that left after
+                                        ``STATUS`` shows the command finished.
+Counter clear against events            Events that left the lane before the
+                                        command was written are discarded.
+                                        Events that left after ``STATUS`` shows
+                                        it finished are counted from zero.
+                                        Events in between are counted or
+                                        discarded, each whole.
+Two commands                            Not possible: a command written while
+                                        busy gets ``apb_slverr``.
+======================================  =========================================
+
+Resets
+------
+
+========================================  =======================================
+Event                                     Outcome
+========================================  =======================================
+Core reset (``rst_n``) alone              Every lane drops its headers in flight.
+                                          ``out_valid`` is low from the fifth
+                                          ``clk`` edge after ``rst_n`` falls
+                                          until the first accepted header leaves.
+                                          A header sampled before that either
+                                          leaves whole and correct or not at
+                                          all. All counts read as zero
+                                          afterwards. The liveness vector is
+                                          reloaded from the lines. Tables and
+                                          configuration keep their contents.
+A command in progress at a core reset     Aborted. ``STATUS`` shows ``failed``.
+                                          A table write may have reached some
+                                          lanes and not others, so you must
+                                          write it again.
+Command during a core reset               ``apb_slverr``, no effect.
+``STATUS.core reset``                     1 from the core reset until the APB
+                                          side has seen it and the core has seen
+                                          the APB side's request low. Commands
+                                          are accepted only once it reads 0.
+APB reset (``apb_rst_n``) alone           Registers return to their reset
+                                          values. Traffic, tables, configuration
+                                          and counts are not touched.
+A command in progress at an APB reset     The core finishes it, without
+                                          reporting back. After the APB reset,
+                                          ``STATUS.busy`` reads 1 until the
+                                          core is idle, and commands meanwhile
+                                          get ``apb_slverr``.
+========================================  =======================================
+
+Lane partition ports
+--------------------
+
+The lane ``frr_lane`` is a hardened partition. All its inputs and outputs are
+registered at its edge. ``rst_n`` is a synchronous reset, driven by a top
+register.
+
+====================  ======  ======  ==========================================
+Port                  Dir     Width   Description
+====================  ======  ======  ==========================================
+``clk``               in      1       Core clock
+``rst_n``             in      1       Synchronous reset, active low
+``in_valid``          in      1       As ``lane{k}_in_valid``
+``in_header``         in      320
+``in_group``          in      8
+``in_length``         in      16
+``live_vector``       in      64      Liveness vector from the top
+``tw_valid``          in      1       One-cycle table-write request
+``tw_target``         in      2       As ``TW_TARGET``
+``tw_address``        in      8
+``tw_data``           in      256
+``tw_done``           out     1       One-cycle pulse when the write is done
+``out_valid``         out     1       As ``lane{k}_out_valid``
+``out_data``          out     832
+``out_bytes``         out     7
+``out_port``          out     6
+``out_next_hop``      out     16
+``out_repaired``      out     1
+``out_drop``          out     1
+``rep_valid``         out     1       A repair event, in the cycle of its
+                                      result
+``rep_port``          out     6       Failed egress port
+``rep_bytes``         out     17      Bytes to add, ``in_length`` + 40 or + 64
+``scan_en``           in      1       Scan shift enable
+``scan_in``           in      8       Scan chain inputs
+``scan_out``          out     8       Scan chain outputs
+====================  ======  ======  ==========================================
+
+The top sends a lane at most one write at a time and waits for its
+``tw_done``. A ``tw_valid`` that arrives while a write is pending is ignored.
