@@ -41,7 +41,8 @@ Port                         Width   Description
                                      including its 40-byte header
 ===========================  ======  ============================================
 
-Upstream leaves ``lane{k}_in_valid`` low in at least one cycle of every 64.
+Upstream leaves ``lane{k}_in_valid`` low in at least one of any 64
+consecutive cycles.
 The design relies on that bubble for table writes and counter reads. A lane
 with no bubble keeps working, but table writes to it and counter reads of it
 wait until a bubble comes.
@@ -91,9 +92,12 @@ Port                 Dir     Width   Description
 ``apb_slverr``       out     1       Error response, valid in the access phase
 ===================  ======  ======  ===========================================
 
-Every access takes the two cycles of APB3 with no wait state. While
-``apb_rst_n`` holds the APB domain in reset, ``apb_ready`` is low, so no
-transfer completes.
+Every access takes the two cycles of APB3 with no wait state, except
+around an APB reset. ``apb_ready`` is low from the fall of ``apb_rst_n``
+until at most five ``apb_clk`` edges after its rise, so no transfer completes
+while the APB domain is in reset. An access started in the first cycle after
+``apb_rst_n`` rises waits in its access phase until ``apb_ready`` is high and
+then completes normally.
 
 Port status and scan
 --------------------
@@ -144,7 +148,8 @@ Address      Name                 Access  Fields
 ===========  ===================  ======  ========================================
 
 All RW registers reset to 0 with ``apb_rst_n``, and so do the read-back
-registers at 0x060 to 0x074 and the ``done`` and ``failed`` bits.
+registers at 0x060 to 0x074 and the ``done`` and ``failed`` bits. The
+read-back registers change only on a counter read and on an APB reset.
 
 Commands
 ~~~~~~~~
@@ -182,8 +187,10 @@ Write to an RO register                              ``apb_slverr``; nothing
                                                      changes
 Write to ``TW_*``, ``CNT_SELECT`` or ``COMMAND``      ``apb_slverr``; nothing
 while ``STATUS.busy`` is 1                           changes
-Write of a nonzero opcode while ``STATUS.core        ``apb_slverr``; no command
-reset`` is 1                                         starts
+Write of a nonzero opcode while the core reset bit   ``apb_slverr``; no command
+of ``STATUS`` is 1                                   starts
+Write of opcode 0                                    No effect; ``done`` and
+                                                     ``failed`` stay as they are
 Read of any register while busy                      Allowed; the read-back
                                                      registers hold the last
                                                      capture
@@ -205,7 +212,8 @@ Indexed by ``in_group``. The word is ``data[31:0]``.
 Bits     Field
 =======  =============================================================
 9:0      Base slot
-20:10    Slot count, 1 to 1,024. A count of 0 behaves as 1.
+20:10    Slot count, 1 to 1,024. A count of 0 behaves as 1,
+         and counts above 1,024 are used as given.
 31:21    Unused
 =======  =============================================================
 
@@ -226,7 +234,7 @@ Bits     Slot field
 =======  =============================================================
 
 Repair-list table (256 x 256, target 2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A repair list is stored across two 256 x 128 memories and is always written
 whole, both halves in the same cycle, so no header sees part of an old list

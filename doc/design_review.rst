@@ -1,0 +1,190 @@
+Imlay-FRR design review
+=======================
+
+The plan of Imlay-FRR was reviewed against its requirements before design work
+began, by reading alone. Concrete cases were worked through normal operation,
+limits, errors and mode changes, and through the area, pin, timing, clock,
+hold and IR budgets. Only faults that could be shown with a failing case were
+kept. Findings R1 to R11 came from that review and R12 to R17 from a second
+reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
+*Imlay-FRR interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Outcome
+   * - R1
+     - With the counter read at t and written at t + 2, events to port 5 at t
+       and t + 2 meet on one edge. The second reads the old word, so one packet
+       and its bytes are lost whenever one header falls between two repaired
+       ones.
+     - Serious
+     - Read at t, write at t + 1, and forward the sum to a same-port event in
+       the next cycle. The own RAM model returns the old word on a read during
+       a write to the same address.
+     - Bench case with same-port events 1, 2 and 3 cycles apart and a burst to
+       one port, counts compared with the reference model
+     - Fixed in the plan. Test pending.
+   * - R2
+     - The repair list held no egress port or next hop, so a repaired header
+       left on the failed port.
+     - Serious
+     - The list carries a backup port and next hop in the spare bits of its
+       second half. The event counts against the failed port.
+     - Bench case with port 5 down and backup port 9, and a random run in which
+       no repaired output names its failed port
+     - Fixed in the plan. Test pending.
+   * - R3
+     - A list written as two halves by two commands 80 to 150 ns apart lets 90
+       to 160 headers per lane leave with the new address and the old segment
+       routing header or count.
+     - Serious
+     - The whole 256-bit list is staged and both halves are written in one
+       bubble. Software writes a spare entry and then repoints.
+     - Full-rate bench run that rewrites a list in use while its port is down
+     - Fixed in the plan. Test pending.
+   * - R4
+     - An APB reset during a pending write, then a new command in the first
+       access after it, takes the old acknowledge as its own. The new write
+       never reaches a lane, yet status shows done. Commands were also
+       accepted during a core reset.
+     - Serious
+     - The core's reset state crosses to the APB side, and commands get
+       ``apb_slverr`` during a core reset. After its own reset the APB side
+       stays busy until the engine is idle (see R15 and R16).
+     - Bench runs with each reset alone, during a pending repair-list write and
+       during a counter read, each followed by a command in the first APB cycle
+       after release
+     - Fixed in the plan. Test pending.
+   * - R5
+     - Group, member and one repair table in one column stack 210 um in a
+       180 um outline. Two 256x128 take 168 um, or 198 um with the default
+       10 um halos.
+     - Serious
+     - Two columns, group and member tables at the north, repair tables level
+       at the south. Halos of 2 um, outline at least 176 um tall, or the three
+       256x128 in a band.
+     - Floorplan run with ``check_placement``, the CI floorplan check and
+       ``signoff run --early``
+     - Fixed in the plan. Run pending.
+   * - R6
+     - Hold was planned at FF only, but it must also hold at SS.
+     - Minor
+     - Hold at SS with maximum RC and at FF with minimum RC, in both modes, with
+       repair at both corners.
+     - ``signoff`` slack items for hold at both corners in ``func`` and
+       ``shift``
+     - Fixed in the plan. Run pending.
+   * - R7
+     - The kit's ``fakeregfile_64x64`` model is single-port while its LEF and
+       Liberty are two-port, and every kit model ORs a write into the old word.
+       A slot rewritten from port 5 to port 2 reads back port 7.
+     - Minor
+     - Each memory wrapper has its own model written from the Liberty pins,
+       with a plain overwrite and a defined read-during-write result.
+     - Write-over check per wrapper (write 5, then 2, expect 2) on RTL and
+       netlist
+     - Fixed in the plan. Test pending.
+   * - R8
+     - The counter RAMs start random and nothing clears them. From all ones, one
+       repaired header reads back 0.
+     - Minor
+     - A valid bit per counter word, cleared by a core reset and a clear
+       command. A word whose bit is clear reads as zero.
+     - Counter reads after reset and after one event, in gate simulation from
+       random and all-ones starts
+     - Fixed in the plan. Test pending.
+   * - R9
+     - After a core reset the liveness vector started from a constant. Started
+       with every port up, headers to a down port went unrepaired for up to
+       2,047 cycles, about 2,000 headers per lane. Started with every port
+       down, every header was repaired for up to 10,239 cycles.
+     - Minor
+     - The vector is loaded once from the synchronized lines after release.
+     - Bench run with ports up and down held through a core reset, checking the
+       first headers after release
+     - Fixed in the plan. Test pending.
+   * - R10
+     - The eight counter RAMs put about 1.9 W/mm2 into the west arm. A 50 um
+       bump pitch gives about 1.5% drop, over the top's 1.2% share.
+     - Minor
+     - Bumps over the west arm at most 40 um apart.
+     - ``signoff`` IR check at the top with the bump array as sources
+     - Fixed in the plan. Run pending.
+   * - R11
+     - The counter RAMs' 624 timed inputs need about 36 ps of hold each at FF,
+       about 1,900 buffers, which with scan shift can reach the 10% hold-buffer
+       limit.
+     - Minor
+     - The counter RAMs are clocked 30 to 40 ps early, as the partitions' SRAMs
+       are.
+     - The project's hold-buffer area script after hold repair, at each level
+     - Fixed in the plan. Run pending.
+   * - R12
+     - With port delays counted from the ideal edge, an output register clocked
+       595 ps late with a 520 ps output delay needs 1,115 ps of a 911 ps
+       period, before its clock to output. Budgets and insertion cannot both
+       fit.
+     - Serious
+     - Port delays count from the mean clock arrival at the port registers, at
+       every corner, and neighbours are clocked at that arrival. The
+       integration notes state it.
+     - The SDC, and the ``signoff`` clocks and sdc checks
+     - Fixed in the plan. Run pending.
+   * - R13
+     - The core reset's asynchronous assertion reached synchronous-reset
+       registers untimed. Some took it one edge before others, so a lane could
+       write a table with a cleared address or enable.
+     - Serious
+     - Two plain ``clk`` flops after the synchronizer, and two ``apb_clk``
+       flops in the APB domain, so assertion is timed.
+     - Timing of the reset paths, and a bench run with a core reset during a
+       table write
+     - Fixed in the plan. Test pending.
+   * - R14
+     - An event read just before a counter clear wrote back its old count plus
+       one after the clear, or forwarded its sum across it.
+     - Minor
+     - A clear at cycle c discards events read before c. Events read at c or
+       later count from zero, and no forwarded sum crosses the clear.
+     - Bench case with back-to-back events to one port during a clear
+     - Fixed in the plan. Test pending.
+   * - R15
+     - A core reset of 10 ``clk`` cycles during a busy command was reported as
+       failed, but the core left reset, still saw the request and ran the
+       command.
+     - Serious
+     - The core holds its reset flag until it sees the APB side's request low,
+       and ignores requests meanwhile.
+     - Bench case with a 10-cycle core reset during a busy command
+     - Fixed in the plan. Test pending.
+   * - R16
+     - An APB reset dropped a write that some lanes already held. A new write
+       then met a pending lane, which ignored it and answered with the old
+       write's ``tw_done``, so the new write was lost and status showed done.
+     - Serious
+     - The engine finishes the write in every selected lane and goes idle
+       without acknowledging. The APB side stays busy until then.
+     - Bench case with an APB reset while lanes wait for a bubble, then a new
+       write
+     - Fixed in the plan. Test pending.
+   * - R17
+     - A 64-bit count read over the 32-bit APB had no snapshot. A low half read
+       as 0xFFFFFFFF before a carry gives a count 2^32 short.
+     - Minor
+     - One counter-read command captures both 64-bit counts and the liveness
+       vector in one ``clk`` cycle into holding registers.
+     - Bench case reading a count while its low half carries
+     - Fixed in the plan. Test pending.
+
+Two points were noted without being faults. The multiplier stage was estimated
+at about 840 ps of the 941 ps period in LVT, which is tight once scan flops and
+routing are in, so the stage timing is checked at the first placement. The
+partition's 0.8% share of the IR limit is generous against a block drop near
+0.2%.

@@ -1,0 +1,561 @@
+Imlay-FRR specification
+=======================
+
+Imlay-FRR is the SRv6 micro-SID weighted-ECMP and fast-reroute stage of a core
+router. For every IPv6 header that the upstream shift-and-lookup stage hands
+it, Imlay-FRR picks a member of the header's next-hop group by a weighted flow
+hash. When that member's egress port is down, it wraps the header in a
+micro-SID repair encapsulation that steers the packet around the failure.
+Four identical lanes, one per ingress pipeline, do the per-header work. The
+top level holds the APB register block, the table-write path, the port
+liveness monitor and the repair counters.
+
+The design is built in ASAP7 with a core clock of 1.0625 GHz (0.941 ns), and
+is signed off at SS, 0.63 V, 100 C with 5% OCV. Every port, register and table
+word is given in *Imlay-FRR interface*, which you need beside this document.
+
+=========  ==============  ===================  =============  =====================================
+Level      Module          Instances            Planned cells  Memories
+=========  ==============  ===================  =============  =====================================
+Top        ``imlay_frr``   1                    12,000         8 ``fakeregfile_64x64`` (two-port)
+Partition  ``frr_lane``    ``u_lane0`` to       25,000 each    ``fakeram7_256x32`` and 3
+                           ``u_lane3``, all R0                 ``fakeram_256x128``
+=========  ==============  ===================  =============  =====================================
+
+Function
+--------
+
+A lane takes one header per cycle, together with its next-hop group ID and the
+packet length. It gives one result per header, in order, 11 cycles later.
+
+The lane hashes the addresses, flow label and next header with CRC-32. The
+group table gives the group's base slot and slot count, and the hash, scaled
+by the count, picks one slot of the 1,024-slot member table. The slot holds an
+egress port, a repair list index, a next hop and a valid bit. When the port is
+up, the header leaves unchanged at byte 0 of the output bus with the slot's
+port and next hop.
+
+When the port is down, the lane reads the slot's repair list. A list holds a
+32-bit locator block, a count of up to 12 uSIDs, the uSIDs themselves, and a
+backup egress port and next hop. The packer builds an outer IPv6 header whose
+destination address is the locator block followed by uSIDs 0 to 5. With more
+than six uSIDs a 24-byte segment routing header carries uSIDs 6 to 11. The
+shifter places the original header behind the 40- or 64-byte encapsulation on
+the 104-byte output bus. The result carries the backup port and next hop and
+the repaired flag, and a repair event goes to the top's counters against the
+failed port. Only the slot's own port is checked. A slot that is not valid
+gives a result with the drop flag set.
+
+Upstream leaves one input cycle in 64 empty, and the lanes use that bubble to
+write their tables. A lane therefore gives 63 results in 64 cycles, and four
+lanes give 4.18 G headers/s.
+
+Software writes the tables, reads and clears the counters, and reads the
+liveness vector through the APB registers. Each lane keeps its own copy of
+every table and of the encapsulation's source address and hop limit.
+
+Lane pipeline
+-------------
+
+Every partition input and output is registered at the partition edge. For a
+header sampled by the input register on edge n, the register of stage s is
+loaded on edge n + s.
+
+=====  =============================================================================
+Stage  Work
+=====  =============================================================================
+0      Input register
+1      Group table read at ``in_group``, first half of the CRC-32
+2      Second half of the CRC-32, group word (base slot, slot count) registered
+3      Hash folded to 16 bits and multiplied by the slot count
+4      Slot formed from the base and the product, member table read at slot[9:2]
+5      32-bit slot selected by slot[1:0], egress port, repair list index and next
+       hop registered
+6      Both repair table halves read at the list index, liveness bit of the egress
+       port looked up in the lane's ``live_vector`` register
+7      Repair list registered, failover decision
+8      Packer builds the outer IPv6 header, and the segment routing header when
+       more than six uSIDs are used
+9      Shifter places the original header at byte 0, 40 or 64
+10     Output register
+=====  =============================================================================
+
+The three table reads depend on each other and stay in series, so the latency
+is 11 cycles against the 14 allowed.
+
+The liveness vector reaches stage 6 through three registers: the monitor's
+output register, one top register per lane at that lane's north edge, and the
+lane's ``live_vector`` input register. A header sampled on edge n is therefore
+decided with the value that the monitor's output register holds after edge
+n + 3. The path is the same in every lane, so all four lanes fail over on the
+same edge.
+
+Word formats
+------------
+
+The group, member, repair-list and configuration words are given in
+*Imlay-FRR interface*, section "Tables". The hash, the slot arithmetic, the
+repair decision and the encapsulation fields are given in its section "Header
+processing".
+
+Top-level units
+---------------
+
+APB register block
+~~~~~~~~~~~~~~~~~~
+
+The APB block runs on ``apb_clk``. It holds the identification, write staging
+(target, lane mask, address and 256-bit data), command, status, counter select
+and read-back registers of *Imlay-FRR interface*, section "Registers". Every
+access takes the two APB3 cycles with no wait state. While a command is busy,
+writes to the staging registers, ``CNT_SELECT`` and ``COMMAND`` get
+``apb_slverr``, so these registers stay unchanged for the core to sample.
+
+Command crossing
+~~~~~~~~~~~~~~~~
+
+A command crosses to ``clk`` by a four-phase request and acknowledge
+handshake. Request and acknowledge each pass a two-flop synchronizer. The
+staging registers are not synchronized. They are qualified data, stable from
+before the request rises until after it falls, and the core captures them in
+the cycle in which it sees the request.
+
+====  =============================================  ==============================================
+Step  APB side (``apb_clk``)                         Core side (``clk``)
+====  =============================================  ==============================================
+1     A nonzero opcode is written. ``busy`` is set
+      and the request rises.
+2                                                    The synchronized request is seen. Opcode,
+                                                     staging and ``CNT_SELECT`` are captured, and
+                                                     the command starts.
+3                                                    The command finishes and the acknowledge
+                                                     rises.
+4     The synchronized acknowledge is seen. A
+      counter read copies the core's holding
+      registers into the read-back registers. The
+      request falls.
+5                                                    The request is seen low and the acknowledge
+                                                     falls.
+6     The acknowledge is seen low. ``busy`` clears
+      and ``done`` is set.
+====  =============================================  ==============================================
+
+Every signal that crosses between the clocks is listed below.
+
+==========================  ===================  ======================================
+Signal                      Direction            Scheme
+==========================  ===================  ======================================
+Request                     ``apb_clk`` to core  Two-flop synchronizer
+Acknowledge                 Core to ``apb_clk``  Two-flop synchronizer
+Staging and ``CNT_SELECT``  ``apb_clk`` to core  Qualified by the synchronized request
+Counter holding registers   Core to ``apb_clk``  Qualified by the synchronized
+                                                 acknowledge
+Core reset flag             Core to ``apb_clk``  Two-flop synchronizer
+Core busy                   Core to ``apb_clk``  Two-flop synchronizer
+``port_status``             Pins to core         Two-flop synchronizer per line
+==========================  ===================  ======================================
+
+Table-write engine
+~~~~~~~~~~~~~~~~~~
+
+For a table-write command, the engine sends one ``tw_valid`` cycle with the
+target, address and data to every lane in the mask. Each selected lane answers
+with a one-cycle ``tw_done`` when it has written its table, and the engine
+acknowledges the command when every selected lane has answered. A mask of 0
+finishes at once.
+
+Every lane table is a single-port SRAM. A lane holds the write pending until a
+cycle in which the target table's read stage (stage 1, 4 or 6) holds no
+header. The upstream bubble passes each read stage in turn, so a pending write
+completes within 64 cycles plus the pipeline depth. A repair list is staged
+whole and both 128-bit halves are written in the same cycle, so no header sees
+half of an old list and half of a new one. Writes to different tables are not
+atomic as a set. To change a list or slot that is in use, you write a spare
+entry and then repoint the word that refers to it. The configuration is held
+in flops and needs no bubble.
+
+Liveness monitor
+~~~~~~~~~~~~~~~~
+
+Each ``port_status`` line passes a two-flop synchronizer and is debounced with
+its own tick counter on a shared time base, by the rule in *Imlay-FRR
+interface*, section "Liveness monitor". The down and up times differ so that a
+failing port is taken out fast and a returning port must be stable for longer.
+
+==============================  ===========  =========================================
+Parameter                       Value        Time for a steady change
+==============================  ===========  =========================================
+Time base                       1,024 clk    963.6 ns per tick
+Limit for a port going down     2 ticks      1,024 to 2,047 cycles (0.96 to 1.93 us)
+Limit for a port coming up      10 ticks     9,216 to 10,239 cycles (8.67 to 9.63 us)
+==============================  ===========  =========================================
+
+The times are counted from the first cycle in which the synchronized line
+differs from the live bit, and depend on where that cycle falls between
+ticks. A change that ends before the shortest of its times is filtered.
+After a core reset the vector is loaded once from the synchronized lines and
+debounced from there, so the first headers after the reset see the ports as
+they are.
+
+Repair counters
+~~~~~~~~~~~~~~~
+
+For each lane the top keeps a packet count RAM and a byte count RAM, each a
+``fakeregfile_64x64`` with one 64-bit word per egress port. Each repaired
+result sends a ``rep_`` event (valid, failed port, bytes) in the cycle of its
+result. An event at cycle t reads both words at t, adds in the next cycle and
+writes at t + 1.
+
+===================================  ========================================================
+Same-port events                     Source of the second event's old count
+===================================  ========================================================
+1 cycle apart                        The sum just written, forwarded, because the RAM
+                                     returns the old word when a read meets a write to the
+                                     same address
+2 or more cycles apart               The RAM word, which already holds the first event
+===================================  ========================================================
+
+The memory wrappers use the project's own model of the two-port RAM, written
+from its Liberty pins, with a plain overwrite and the read-during-write result
+above.
+
+No reset clears the RAMs. Each counter word therefore has a valid bit in
+flops, cleared by a core reset and by a counter clear, and a word whose bit is
+clear reads as zero. A clear made at cycle c discards every event read before
+c. Events read at c or later count from zero, and no forwarded sum crosses the
+clear.
+
+A counter read captures the packet and byte counts of the selected lane and
+port and the liveness vector in one ``clk`` cycle into holding registers. It
+takes a cycle in which that lane has no event, which the upstream bubble
+guarantees, and it includes every event before it. The APB side copies the
+holding registers into the read-back registers when it sees the acknowledge,
+so the two halves of a 64-bit count always belong together.
+
+Clocking
+--------
+
+=============  ================================  ==================================================
+Clock          Period                            Domain
+=============  ================================  ==================================================
+``clk``        0.941 ns in ``func``,             Lanes, table-write engine, liveness monitor,
+               10 ns in ``shift``                repair counters
+``apb_clk``    5.0 ns in ``func``,               APB register block, asynchronous to ``clk``
+               10 ns in ``shift``
+=============  ================================  ==================================================
+
+``clk`` enters on the west edge. A top trunk runs to the middle of the north
+channel, and a balanced H-tree reaches the four partition clock pins in the
+middle of each partition's north edge. The L shape leaves the partitions at
+unequal distances from the clock entry, and the H-tree makes their pin
+arrivals equal. The top's flops and counter RAMs hang at a tap whose delay
+equals a partition pin's arrival plus the partition's internal latency. The
+top's boundary registers for each lane sit on that lane's H-tree leaf, so the
+paths across the boundary share most of their clock path.
+
+Inside a partition the SRAM clock pins are clocked 30 to 40 ps before the
+flops, because the SRAM inputs need 50 ps of hold and the read path gains the
+time. The top's counter RAMs are clocked early in the same way. ``apb_clk``
+has its own small tree in the west arm.
+
+==================================================  ============
+Budget                                              Limit
+==================================================  ============
+Insertion delay to every flop and SRAM clock pin    595 ps
+Skew among a partition's flops                      30 ps
+SRAM clock pins ahead of the flops                  40 ps
+Skew between partitions                             15 ps
+Skew between the top and the partitions             15 ps
+Skew across both levels, in all                     100 ps
+==================================================  ============
+
+The clock report gives the insertion delay of every partition instance and
+every top SRAM at both corners. The partition latency assumed at the top must
+lie within 15 ps of the extracted value.
+
+Modes
+-----
+
+=========  ===========  ===========  ===========  ==========================================
+Mode       ``clk``      ``apb_clk``  ``scan_en``  Use
+=========  ===========  ===========  ===========  ==========================================
+``func``   0.941 ns     5.0 ns       0            Normal operation
+``shift``  10 ns        10 ns        1            Scan shift through every chain
+=========  ===========  ===========  ===========  ==========================================
+
+Setup is signed off at SS with maximum RC. Hold is signed off at SS with
+maximum RC and at FF with minimum RC. Both modes are timed at both corners,
+and the flow repairs at both corners.
+
+Scan and clock gating
+---------------------
+
+Scan is full. Flops are swapped to ``SDFH*`` cells after floorplan, and the
+chains are stitched by location after global placement. Each partition has 8
+chains. The top has its own chains for each clock domain, four for ``clk`` and
+one for ``apb_clk``, so that no chain crosses between clocks. That gives the 37
+chains numbered in *Imlay-FRR interface*, section "Port status and scan".
+Every chain reaches ``scan_in`` and ``scan_out`` on the west edge.
+
+Register banks with an enable are clocked through ``ICGx*_ASAP7_75t_*``
+clock gates behind the project's clock-gate wrapper. Their SE pin is driven by
+``scan_en``, so every gate is open during shift.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Apart from the reset
+synchronizers, every register has a synchronous reset or none, because ASAP7
+scan flops have no asynchronous reset. Each reset is released through a reset
+synchronizer in its own domain and then passes two plain flops of that domain
+before it drives any register. Assertion is thus synchronous and timed as
+well, and the registers behind each reset register enter reset on one known
+edge. A table write in its bubble cycle is therefore made whole or not at all.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The core reset runs ``rst_n``, the synchronizer, two ``clk`` flops, one top
+register per lane at the lane's north edge, and the lane's own edge register.
+Edges are counted from the rise of ``rst_n`` as in *Imlay-FRR interface*,
+section "Lane inputs".
+
+=====================  ==========================================================
+Edge                   Event
+=====================  ==========================================================
+1 and 2                The reset synchronizer releases.
+3 and 4                The two plain flops release, and the top units leave
+                       reset.
+5                      The lane's top register releases.
+6                      The lane's edge register releases, and the lane leaves
+                       reset.
+7                      The lane's input register samples its first header.
+=====================  ==========================================================
+
+This chain gives the seventh-edge rule of *Imlay-FRR interface*, section
+"Lane inputs", in every lane. On assertion the same chain clears the output
+valid bits on the fifth edge.
+
+A core reset alone drops the headers in flight, clears every counter's valid
+bit, reloads the liveness vector from the lines, and aborts a command in
+progress. Tables and configuration keep their contents. While the core is in
+reset, the lane inputs are ignored and commands get ``apb_slverr``.
+
+The core holds a reset flag, set by the reset, which crosses to the APB side.
+The APB side marks a busy command as failed, shows the core reset in
+``STATUS`` and drops its request. The core clears the flag only when it sees
+the request low, and it ignores the request until then. A core reset shorter
+than the handshake can thus never let a command reported as failed run.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+The APB reset runs ``apb_rst_n``, the synchronizer and two ``apb_clk`` flops
+to the APB registers. ``apb_ready`` is low while the APB domain is in reset,
+so no transfer completes. The registers return to their reset values.
+Traffic, tables, configuration and counts are not touched.
+
+A command that has started is finished by the core. A table write is made in
+every selected lane, because the lanes already hold it, and the engine then
+goes idle without acknowledging. After its reset the APB side reads the core's
+busy state and keeps ``STATUS.busy`` at 1 until the engine is idle, so a new
+command cannot meet a lane that still holds the old write.
+
+Limits
+------
+
+=============================================  ================================================
+Case                                           Behaviour
+=============================================  ================================================
+Upstream leaves no bubble in a lane            The lane keeps working. Table writes to it and
+                                               counter reads of it wait for a bubble, and the
+                                               command stays busy.
+uSID count above ``USIDS``                     Taken as ``USIDS``
+Slot count of 0                                Behaves as 1
+Base slot plus offset above 1,023              Wraps modulo 1,024
+Payload length above 65,535                    Wraps modulo 65,536
+Packet or byte count past its 64 bits          Wraps to 0
+``tw_valid`` while a lane's write is pending   Ignored by the lane
+Table write with a mask of 0                   Finishes at once
+Port status pulse below the shortest time      Filtered, and the live bit stays as it was
+Port status toggling faster than a tick        Never changes the live bit, because the count
+                                               clears whenever the line agrees with it
+All 64 lines changing at once                  Each port is debounced on its own counter, and
+                                               all lanes see the new vector on the same edge
+=============================================  ================================================
+
+Floorplan
+---------
+
+The die is L-shaped around the lookup stage's memory block, which fills the
+northeast notch. The south arm holds the four partitions in a row, lane 0 at
+the west. The west arm sits above lane 0 and holds the top logic and the eight
+counter RAMs.
+
+::
+
+      +------------+
+      | west arm   |   notch (lookup block)
+      | APB, mon,  |<- lane 0 in
+      | counters   |
+      +------------+---------------------------------+
+      | north channel: clock trunk, broadcast, lane 1-3 input buffers
+      |  ^ lane 1-3 in from the notch's south edge
+      | +------+  +------+  +------+  +------+       |
+ west | |lane0 |  |lane1 |  |lane2 |  |lane3 |       |
+ pins | |      |  |      |  |      |  |      |       |
+      | +------+  +------+  +------+  +------+       |
+      | south strip: output buffers                  |
+      +----------------------------------------------+
+                  outputs leave south
+
+The north channel carries the clock trunk, the broadcast registers and the
+input buffers of lanes 1 to 3. The south strip carries the output buffers. The
+plain channels between partitions are at most 12 um wide.
+
+The outline is drawn as a polygon of six vertices. If a step of the flow
+cannot take it, the bounding rectangle is used with the notch blocked for
+placement and for routing on every layer, and the run record says why.
+
+The first estimate below is redone from the first synthesis.
+
+==========================  ===================  ==========================================
+Item                        Size                 Derivation
+==========================  ===================  ==========================================
+Partition                   about 90 x 180 um    Cells and macros at 54%, 2:1, long side
+                                                 north to south
+Row of partitions           396 um               4 x 90 um + 3 x 12 um
+South arm                   about 410 x 210 um   Row, north channel and south strip
+West arm                    about 105 x 60 um    Top cells and 8 RAMs of 8.36 x 28 um
+Bounding box                about 410 x 270 um   South arm and west arm
+==========================  ===================  ==========================================
+
+Partition
+~~~~~~~~~
+
+A partition's outline comes from its synthesized cell area plus its macros at
+54% utilization, at 2:1 with the long side north to south. The macros stand in
+two columns along the long edges with their pins facing the center.
+
+=============  =====================================  =====================================
+Column         North                                  South
+=============  =====================================  =====================================
+West (MY)      Group table, ``fakeram7_256x32``       Repair table, ``fakeram_256x128``
+East (R0)      Member table, ``fakeram_256x128``      Repair table, ``fakeram_256x128``
+=============  =====================================  =====================================
+
+The two repair tables stand level with each other, with the packer between
+them. A ``fakeram_256x128`` is 16.72 x 84 um, so two in a column take 168 um.
+With 2 um halos the outline must be at least 176 um tall. If the outline from
+54% comes out shorter, the three ``fakeram_256x128`` stand side by side in a
+band across the partition instead. A ``fakeram`` has all its pins on one long
+edge (M4), with read data on the lowest 37 um of it.
+
+The lane inputs and the pins from and to the top logic (``in_*``,
+``live_vector``, ``tw_*``, ``tw_done``, ``rep_*``, ``rst_n``, ``clk`` and the
+scan pins) are on the north edge, with ``clk`` in its middle. The lane outputs (``out_*``) are on the south edge in bit
+order, so the top wires them straight to the die edge.
+
+Layers
+~~~~~~
+
+=========  ==============  =========================================================
+Level      Signal layers   Supply
+=========  ==============  =========================================================
+Partition  M1 to M6        M1 and M2 rails, M5 and M6 straps, M5 straps over the
+                           macros reaching their M4 supply pins, supply pins on M6
+Top        M1 to M7, M7    As the partition below M7, and an M8 and M9 mesh over
+           over the        the die, joined to the partition's pins by stacked vias
+           partitions
+=========  ==============  =========================================================
+
+Power and IR drop
+-----------------
+
+The static drop limit of 2% per rail is shared between the levels, because
+their drops add.
+
+=========  =======================  ==========================================
+Level      Share of the 2% limit    Sources in the analysis
+=========  =======================  ==========================================
+Partition  0.8%                     Its M6 supply pins
+Top        1.2%                     The bump array on M9
+=========  =======================  ==========================================
+
+The analysis takes 3.0 mW per ``fakeram_256x128``, 1.2 mW per
+``fakeram7_256x32`` and 1.5 mW per ``fakeregfile_64x64``. The eight counter
+RAMs put 12 mW into the 6,300 um2 of the west arm, about 1.9 W/mm2. At a bump
+pitch of 50 um that gives about 1.5% drop, over the top's share, so the bumps
+over the west arm are at most 40 um apart.
+
+Timing budgets
+--------------
+
+========================  ================================================
+Path                      Budget
+========================  ================================================
+Lane inputs               Input delay 380 ps, minimum 0
+Lane outputs              Output delay 470 ps, minimum 0
+APB                       2.25 ns in and out, on ``apb_clk``
+Scan                      40% of the 10 ns shift period, in and out
+Uncertainty               30 ps setup, 10 ps hold, every clock and mode
+Derate                    5% early and late on cells and nets, 10% on the
+                          SRAMs, which have a typical view only
+========================  ================================================
+
+Partition port budgets
+----------------------
+
+The partition's port budgets are derived from the top floorplan, and flat
+timing of all four placed contexts confirms them. Every port delay counts from
+the mean clock arrival at the port registers, at every corner. The register
+on the other side of the boundary is taken to be clocked at that same
+arrival, which the H-tree leaf and the tap make true within the skew budget.
+The top's own port delays are referenced the same way. Block and neighbour
+therefore agree on one launch edge, and neither counts the insertion delay in
+its budget.
+
+The lane inputs enter on the notch's inner edges. Lanes 1 to 3 take them on
+the south-facing edge, at most about 60 um from the partition's north edge.
+Lane 0 takes them on the west-facing edge and runs further, across the north
+channel. About 100 ps of buffered top wire covers both. ``live_vector``,
+``tw_*`` and ``rst_n`` come from top registers at the lane's north edge. The
+outputs cross the south strip. ``rep_*`` and ``tw_done`` run to the counters
+and the engine in the west arm, up to about 400 um for lane 3.
+
+======================================  =======  ===========================  ======  ===  ==================
+Ports                                   Outside  Top path                     Max     Min  Left in partition
+======================================  =======  ===========================  ======  ===  ==================
+``in_*``                                380 ps   about 100 ps of wire         480 ps  0    431 ps
+``live_vector``, ``tw_*``, ``rst_n``    none     clock to output and a        300 ps  0    611 ps
+                                                 short wire
+``out_*``                               470 ps   about 50 ps through the      520 ps  0    391 ps
+                                                 south strip
+``rep_*``, ``tw_done``                  none     up to about 400 um of wire   500 ps  0    411 ps
+                                                 to the west arm
+======================================  =======  ===========================  ======  ===  ==================
+
+The last column is the period of 941 ps less the 30 ps setup uncertainty and
+the maximum delay. It holds only the edge register's clock to output or setup
+and the wire to the pin, because every port is registered at the partition
+edge. The scan ports are timed in ``shift`` against the scan budget above.
+
+Size parameter
+--------------
+
+``USIDS`` is a parameter of ``frr_lane`` that sets the uSIDs per repair list,
+6 to 12, with 12 as the default. It moves the size of the packer and the
+shifter, and thus the cell count, more than any other parameter. Memories,
+pipeline depth and throughput do not change with it. The planned sizes, at
+``USIDS`` of 12, are 25,000 cells for each partition and 12,000 at the top.
+
+Verification
+------------
+
+The testbench is self-checking at the top level. It is written from this
+specification and *Imlay-FRR interface* by an author other than the RTL's, and
+it checks every result, count and register read against the project's Python
+reference model. It has at most 12 runs, under 40 s together. One run is a
+sustained workload that measures the throughput of all four lanes and gives
+the switching activity for the power analysis. Every finding of *Imlay-FRR
+design review* names the test or run that covers it.
