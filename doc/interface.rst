@@ -44,8 +44,9 @@ Port                         Width   Description
 Upstream leaves ``lane{k}_in_valid`` low in at least one of any 64
 consecutive cycles.
 The design relies on that bubble for table writes and counter reads. A lane
-with no bubble keeps working, but table writes to it and counter reads of it
-wait until a bubble comes.
+with no bubble keeps working, but a table write to it waits until a bubble
+comes. A counter read needs only a cycle in which the lane sends no repair
+event, so it waits only while every result of the lane is repaired.
 
 Lane inputs are ignored while the core is in reset. The first header accepted
 after a core reset is the one sampled on the seventh rising edge of ``clk``
@@ -93,9 +94,10 @@ Port                 Dir     Width   Description
 ===================  ======  ======  ===========================================
 
 Every access takes the two cycles of APB3 with no wait state, except
-around an APB reset. ``apb_ready`` is low from the fall of ``apb_rst_n``
-until at most five ``apb_clk`` edges after its rise, so no transfer completes
-while the APB domain is in reset. An access started in the first cycle after
+around an APB reset. Because the reset's assertion passes two flops as
+well, ``apb_ready`` falls on the third ``apb_clk`` edge after ``apb_rst_n``
+falls and rises on the fifth edge after it rises, so no transfer completes
+while the APB registers are in reset. An access started in the first cycle after
 ``apb_rst_n`` rises waits in its access phase until ``apb_ready`` is high and
 then completes normally.
 
@@ -350,11 +352,12 @@ live bit and a tick count, and in each cycle:
   limit the live bit takes the line's value and the count is cleared.
 
 The limit is 2 ticks for a live port going down and 10 ticks for a port
-coming up. In the first cycle after a core reset ends, every live bit is
-loaded from its synchronized line, the counts are cleared and the time base
-restarts.
+coming up. On the fifth ``clk`` edge after ``rst_n`` rises, the first edge
+at which the core is out of reset, every live bit is loaded from its
+synchronized line and the counts are cleared. The time base restarts there,
+and its first tick acts 1,024 edges later.
 
-The live bits are registered and reach every lane's decision through two
+The live bits are the monitor's output register and reach every lane's decision through two
 more registers, 3 cycles in all. A header sampled by a lane on edge n is
 decided with the monitor output register's value after edge n + 3, in every
 lane alike.
@@ -412,10 +415,14 @@ A command in progress at a core reset     Aborted. ``STATUS`` shows ``failed``.
                                           lanes and not others, so you must
                                           write it again.
 Command during a core reset               ``apb_slverr``, no effect.
-``STATUS.core reset``                     1 from the core reset until the APB
-                                          side has seen it and the core has seen
-                                          the APB side's request low. Commands
-                                          are accepted only once it reads 0.
+``STATUS.core reset``                     1 from about two ``apb_clk`` cycles
+                                          after the core reset begins until the
+                                          core has seen the APB side's request
+                                          low after the reset. Commands are
+                                          accepted only once it reads 0. A core
+                                          reset of under about two ``apb_clk``
+                                          cycles with no command busy may not
+                                          show in it.
 APB reset (``apb_rst_n``) alone           Registers return to their reset
                                           values. Traffic, tables, configuration
                                           and counts are not touched.

@@ -1,0 +1,96 @@
+{
+  "top": "imlay_frr",
+  "files": [
+    "rtl/common/frr_clock_gate.sv",
+    "rtl/common/frr_reset_sync.sv",
+    "rtl/common/frr_sync2.sv",
+    "rtl/lane/frr_byte_shifter.sv",
+    "rtl/lane/frr_flow_hash.sv",
+    "rtl/lane/frr_lane.sv",
+    "rtl/lane/frr_lane_write_port.sv",
+    "rtl/lane/frr_member_select.sv",
+    "rtl/lane/frr_repair_packer.sv",
+    "rtl/lane/frr_sram_256x128.sv",
+    "rtl/lane/frr_sram_256x32.sv",
+    "rtl/top/frr_apb_regs.sv",
+    "rtl/top/frr_command_engine.sv",
+    "rtl/top/frr_counter_adder.sv",
+    "rtl/top/frr_lane_boundary.sv",
+    "rtl/top/frr_liveness_monitor.sv",
+    "rtl/top/frr_regfile_64x64.sv",
+    "rtl/top/frr_repair_counters.sv",
+    "rtl/top/imlay_frr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "imlay_frr_tb",
+    "files": [
+      "tb/imlay_frr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=repair",
+      "+test=counters",
+      "+test=carry",
+      "+test=apb_reset_write",
+      "+test=apb_reset_read",
+      "+test=core_reset_write",
+      "+test=core_reset_read",
+      "+test=core_reset_live",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/frr.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "frr_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/imlay_frr/settings.tcl",
+    "sdc": [
+      "constraints/imlay_frr/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mheaders_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

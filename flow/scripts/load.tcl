@@ -1,0 +1,92 @@
+# Stage setup (env SETTINGS, BUILD, optional CORNER; gives build_dir, load_netlist, load_database, save_database)
+
+source $::env(SETTINGS)
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+set build_dir [file join $::env(BUILD) $design]
+file mkdir [file join $build_dir reports]
+set_thread_count 8
+
+# Read the slow corner unless told otherwise
+set corner SS
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+
+# Read the views of one corner
+proc read_timing_views {} {
+  global corner platform_dir
+  source [file join $platform_dir liberty_suppressions.tcl]
+  foreach file [liberty_files $corner] {
+    read_liberty $file
+  }
+}
+
+# Start from the synthesized netlist
+proc load_netlist {} {
+  global tech_lef cell_lefs macro_lefs build_dir design
+  read_lef $tech_lef
+  foreach file [concat $cell_lefs $macro_lefs] {
+    read_lef $file
+  }
+  read_timing_views
+  read_verilog [file join $build_dir 1_synth.v]
+  link_design $design
+}
+
+# Start from an earlier stage
+proc load_database {name} {
+  global build_dir
+  read_db [file join $build_dir $name.odb]
+  read_timing_views
+}
+
+proc save_database {name} {
+  global build_dir
+  write_db [file join $build_dir $name.odb]
+  puts "Saved [file join $build_dir $name.odb]"
+}
+
+# Read the mode's constraints and wire models (read_constraints ?MODE? ?-keep_held?)
+# Unless told to keep them, the inputs in flow_free_inputs are freed, and a
+# max_fanout setting is applied.
+proc read_constraints {args} {
+  global sdc_files flow_mode platform_dir max_fanout
+  set mode $flow_mode
+  set keep_held 0
+  foreach arg $args {
+    if {$arg eq "-keep_held"} {
+      set keep_held 1
+    } else {
+      set mode $arg
+    }
+  }
+  read_sdc_strict [dict get $sdc_files $mode]
+  source [file join $platform_dir setRC.tcl]
+  if {!$keep_held} {
+    free_held_inputs
+  }
+  if {[info exists max_fanout]} {
+    set_max_fanout $max_fanout [current_design]
+  }
+}
+
+# Free the inputs that the mode holds but the flow must buffer and repair
+proc free_held_inputs {} {
+  global flow_free_inputs held_values
+  foreach port $flow_free_inputs {
+    set pin [sta::get_port_pin_error port [get_ports $port]]
+    set held_values($port) [sta::pin_case_logic_value $pin]
+    unset_case_analysis [get_ports $port]
+    puts "Freed $port for repair"
+  }
+}
+
+# Hold them again to time the mode as it is signed off
+proc hold_freed_inputs {} {
+  global held_values
+  foreach port [array names held_values] {
+    set_case_analysis $held_values($port) [get_ports $port]
+  }
+}

@@ -1,0 +1,75 @@
+# Synthesis stage (yosys -c; env SETTINGS and BUILD; writes DESIGN/1_synth.v and reports/synth_stat.txt)
+
+yosys -import
+source $::env(SETTINGS)
+source [file join [file dirname [info script]] libraries.tcl]
+set build_dir [file join $::env(BUILD) $design]
+file mkdir [file join $build_dir lib] [file join $build_dir reports]
+
+# Unpack the slow corner for ABC
+set slow_libs {}
+foreach file [liberty_files SS] {
+  if {[file extension $file] eq ".gz"} {
+    set plain [file join $build_dir lib [file rootname [file tail $file]]]
+    exec gzip -dc $file > $plain
+  } else {
+    set plain [file join $build_dir lib [file tail $file]]
+    file copy -force $file $plain
+  }
+  lappend slow_libs $plain
+}
+set primary_tag [lindex $vt_flavors 0]
+set primary_seq [lsearch -inline $slow_libs *_SEQ_${primary_tag}VT_*]
+
+set liberty_args {}
+foreach file $slow_libs {
+  lappend liberty_args -liberty $file
+}
+set dont_use_args {}
+foreach pattern $dont_use_cells {
+  lappend dont_use_args -dont_use $pattern
+}
+
+# Read cells and macros as black boxes
+foreach file $slow_libs {
+  read_liberty -overwrite -setattr liberty_cell -lib $file
+}
+
+# Read the RTL
+set parameter_args {}
+foreach {name value} $rtl_parameters {
+  lappend parameter_args -G $name=$value
+}
+read_slang -D SYNTHESIS --top $design {*}$parameter_args {*}$rtl_files
+hierarchy -check -top $design
+
+# Elaborate and optimize flat, without the generic ABC pass
+# Carry chains map to Kogge-Stone prefix trees, and no full or half adder cells are used.
+synth -top $design -flatten -noabc -extra-map [file join $::env(FLOW_HOME) platforms common lcu_kogge_stone.v]
+opt -purge
+
+# Name each flop after the register bit it holds
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
+# Map flops and logic
+dfflibmap -liberty $primary_seq {*}$dont_use_args
+opt
+set constraints [file join $build_dir abc.constr]
+set file [open $constraints w]
+puts $file "set_driving_cell BUFx2_ASAP7_75t_$primary_tag"
+puts $file "set_load 3.9"
+close $file
+abc -D $abc_delay_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
+setundef -zero
+splitnets
+opt_clean -purge
+
+# Tie constants and buffer feed-throughs
+hilomap -hicell TIEHIx1_ASAP7_75t_$primary_tag H -locell TIELOx1_ASAP7_75t_$primary_tag L
+insbuf -buf BUFx2_ASAP7_75t_$primary_tag A Y
+
+# Check and write
+check -assert -mapped
+tee -o [file join $build_dir reports synth_stat.txt] stat {*}$liberty_args
+write_verilog -noattr -noexpr -nohex -nodec [file join $build_dir 1_synth.v]
