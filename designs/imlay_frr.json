@@ -67,6 +67,7 @@
       "+test=core_reset_write",
       "+test=core_reset_read",
       "+test=core_reset_live",
+      "+test=liveness",
       "+test=registers"
     ]
   },

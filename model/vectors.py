@@ -44,7 +44,14 @@ S_ONE = 32
 C_R1 = 33
 C_R7C = 34
 C_ONE = 35
-SECTIONS = 36
+H_SWEEP = 36
+T_SWEEP = 37
+S_SWEEP = 38             # four sections, one per lane
+C_SWEEP = 42             # row 64 * lane + port
+L_LIVE_STATUS = 43
+L_LIVE_FLIPS = 44
+L_LIVE_CAPTURES = 45
+SECTIONS = 46
 
 # Families of headers whose expectation moves with a table rewrite
 FAMILY_NONE = 0
@@ -82,6 +89,19 @@ GROUP_FILL = 0x33
 GROUP_DROP = 0x34
 GROUP_CARRY = 0x35
 GROUP_X = 0x24
+GROUP_SWEEP = 0x40
+
+# Groups of the workload's slot mix: (base, count), every count bit both set and clear.
+# The small counts reach the faults of weight 2 to 64, which need a product just past
+# a multiple of 64 Ki.
+GROUP_MIX = {0x66: (1000, 2047), 0x69: (0x155, 1365), 0x96: (0x2AA, 682), 0x99: (0x3FF, 1025),
+             0x7E: (512, 513), 0xE7: (0x0F0, 257), 0x81: (77, 129), 0x18: (0x300, 1000),
+             0x5B: (30, 7), 0xB4: (60, 11), 0x2D: (90, 19)}
+
+# Member words written for the slot mix only, 256 and 512 slots from the workload's
+MIX_WORDS = list(range(64, 72)) + list(range(128, 136))
+MIX_RANDOM = 32
+MIX_LIMIT = 160
 
 # Repair list addresses
 LIST_R2 = 0x09
@@ -113,6 +133,18 @@ STATUS_CHANGES = [
 TRAFFIC_PHASE = 100
 WORK_EDGES = 10600
 
+# Counter sweep: slots 240 to 367 give every port twice, once without and once with SRH
+SWEEP_SLOT = 240
+SWEEP_WORD = SWEEP_SLOT // 4
+SWEEP_SLOTS = 128
+
+# Liveness run: ticks fall on edges 200 + 1024k after its start, captures follow each tick
+LIVE_PHASE = 824
+LIVE_TICKS = 23
+LIVE_CAPTURE_DELAY = 256
+LIVE_MARGIN = 48
+LIVE_LEADS = [48, 700, 2, 1, 48, 300, 3, 100]
+
 
 def slot_field(port, repair_list, next_hop, valid=1):
     return (valid << 31) | (port << 24) | (repair_list << 16) | next_hop
@@ -141,9 +173,112 @@ def list_word(rng, count, backup_port, backup_next_hop, locator=None):
     return word | (count << 28) | (backup_port << 16) | backup_next_hop
 
 
+def fold(hash_value):
+    return (hash_value >> 16) ^ (hash_value & 0xFFFF)
+
+
+def hash_columns():
+    """Folded-hash change for each bit of header bytes 38 and 39 (the CRC is affine)."""
+    zero = bytes(40)
+    columns = []
+    for bit in range(16):
+        header = bytearray(40)
+        header[38 + bit // 8] = 1 << (bit % 8)
+        columns.append(fold(frr.flow_hash(bytes(header)) ^ frr.flow_hash(zero)))
+    return columns
+
+
+HASH_COLUMNS = hash_columns()
+
+
+def with_hash16(header, wanted):
+    """Flip bits of header bytes 38 and 39 so that the folded hash becomes `wanted`."""
+    # Solve columns * x = difference over GF(2), tracking which bits make each row
+    rows = [(column, 1 << bit) for bit, column in enumerate(HASH_COLUMNS)]
+    difference = fold(frr.flow_hash(header)) ^ wanted
+    flips = 0
+    for position in range(16):
+        pivot = next((index for index in range(position, 16) if rows[index][0] >> position & 1), None)
+        if pivot is None:
+            raise ValueError("header bytes 38 and 39 do not reach every folded hash")
+        rows[position], rows[pivot] = rows[pivot], rows[position]
+        for index in range(16):
+            if index != position and rows[index][0] >> position & 1:
+                rows[index] = (rows[index][0] ^ rows[position][0], rows[index][1] ^ rows[position][1])
+    for position in range(16):
+        if difference >> position & 1:
+            flips ^= rows[position][1]
+    changed = bytearray(header)
+    changed[38] ^= flips & 0xFF
+    changed[39] ^= flips >> 8
+    changed = bytes(changed)
+    if fold(frr.flow_hash(changed)) != wanted:
+        raise ValueError("forced folded hash is wrong")
+    return changed
+
+
+def group_fields(tables, group):
+    word = tables.group[group]
+    return word & 0x3FF, ((word >> 10) & 0x7FF) or 1
+
+
+def product_faults(tables, group, hash16, written):
+    """Partial-product bits (count bit, hash bit, forced value) that would move this header's slot.
+
+    A fault counts only when both slots are written and differ in next hop and
+    repair list, so the result shows it whatever the port's liveness.
+    """
+    base, count = group_fields(tables, group)
+    product = hash16 * count
+    slot = (base + (product >> 16)) % 1024
+    found = set()
+    if slot not in written:
+        return found
+    for row in range(11):
+        if not (count >> row) & 1:
+            continue
+        for bit in range(16):
+            value = (hash16 >> bit) & 1
+            weight = 1 << (row + bit)
+            moved = (base + ((product - weight if value else product + weight) >> 16)) % 1024
+            if moved == slot or moved not in written:
+                continue
+            first = tables.slot(slot)
+            second = tables.slot(moved)
+            if first.next_hop != second.next_hop and first.repair_list != second.repair_list:
+                found.add((row, bit, 1 - value))
+    return found
+
+
+def fault_candidates(count, row, bit, forced, rng):
+    """Folded hashes whose product lies within the fault's weight of a 64 Ki boundary."""
+    weight = 1 << (row + bit)
+    if forced:
+        window = range(65536 - weight, 65536)
+    else:
+        window = range(weight)
+    zeros = (count & -count).bit_length() - 1
+    if weight << zeros <= 4096:
+        # Solve hash16 * count = residue (mod 2^16) for every residue in the window
+        odd = count >> zeros
+        modulus = 1 << (16 - zeros)
+        inverse = pow(odd, -1, modulus)
+        values = []
+        for residue in window:
+            if residue % (1 << zeros):
+                continue
+            first = ((residue >> zeros) * inverse) % modulus
+            values.extend(first + step * modulus for step in range(1 << zeros))
+        rng.shuffle(values)
+    else:
+        values = [rng.randrange(65536) for _ in range(4096)]
+    return [value for value in values if (value >> bit) & 1 != forced]
+
+
 class Builder:
     def __init__(self):
         self.rng = random.Random(SEED)
+        self.extra = random.Random(SEED + 1)
         self.headers = []
         self.expects = []
         self.tables = []
@@ -153,8 +288,9 @@ class Builder:
         self.counts = []
 
     # Header and expectation rows
-    def random_header(self, length=None):
-        rng = self.rng
+    def random_header(self, length=None, rng=None):
+        if rng is None:
+            rng = self.rng
         header = bytearray(rng.randrange(256) for _ in range(40))
         version = 6 if rng.randrange(8) else rng.randrange(16)
         header[0] = (version << 4) | (header[0] & 0x0F)
@@ -323,6 +459,18 @@ def build_base(builder):
     }
     for word, fields in words.items():
         builder.write(tables, frr.MEMBER, word, member_word(fields))
+
+    # Slot-mix groups and member words; spare bits 31:21 carry noise
+    extra = builder.extra
+    for address, (base, count) in GROUP_MIX.items():
+        builder.write(tables, frr.GROUP, address, group_word(base, count) | (extra.randrange(1 << 11) << 21))
+    for word in MIX_WORDS:
+        fields = []
+        for _ in range(4):
+            port = extra.randrange(64)
+            address = extra.choice([a for a in LIST_WORK if list_backup[a] != port])
+            fields.append(slot_field(port, address, extra.randrange(1 << 16), int(extra.randrange(10) != 0)))
+        builder.write(tables, frr.MEMBER, word, member_word(fields))
     return tables, words
 
 
@@ -339,7 +487,11 @@ def workload_headers(builder, tables):
         if decision.slot_index not in written:
             continue
         builder.add_header(tables, header, group, length)
-    builder.section(H_WORK, start, 192)
+    mixed = set(written)
+    for word in MIX_WORDS:
+        mixed.update(range(4 * word, 4 * word + 4))
+    mix_headers(builder, tables, mixed)
+    builder.section(H_WORK, start, len(builder.headers) - start)
 
     # Probe headers: valid slots on one port, from the workload groups
     for index, port in enumerate(PROBE_PORTS):
@@ -354,6 +506,60 @@ def workload_headers(builder, tables):
                 continue
             builder.add_header(tables, header, group, length)
         builder.section(H_PROBE + index, start, 8, tag=port)
+
+
+def mix_headers(builder, tables, written):
+    """Headers of the slot-mix groups, chosen until every partial-product fault shows."""
+    rng = builder.extra
+    groups = list(GROUP_MIX)
+    covered = set()
+    added = 0
+
+    def add(group, hash16):
+        nonlocal added
+        header, length = builder.random_header(rng=rng)
+        header = with_hash16(header, hash16)
+        decision = frr.Decision(tables, header, group, length)
+        if decision.slot_index not in written:
+            raise ValueError("slot-mix header left the written slots")
+        builder.add_header(tables, header, group, length)
+        covered.update(product_faults(tables, group, hash16, written))
+        added += 1
+
+    # A random part first, then one header for each fault still hidden
+    while added < MIX_RANDOM:
+        group = rng.choice(groups)
+        hash16 = rng.randrange(65536)
+        base, count = group_fields(tables, group)
+        if (base + ((hash16 * count) >> 16)) % 1024 in written:
+            add(group, hash16)
+    targets = [(row, bit, forced) for row in range(11) for bit in range(16) for forced in (0, 1)]
+    unreachable = []
+    for target in targets:
+        if target in covered:
+            continue
+        row, bit, forced = target
+        choice = None
+        for group in sorted(groups, key=lambda _: rng.random()):
+            count = group_fields(tables, group)[1]
+            if not (count >> row) & 1:
+                continue
+            for hash16 in fault_candidates(count, row, bit, forced, rng):
+                if target in product_faults(tables, group, hash16, written):
+                    choice = (group, hash16)
+                    break
+            if choice:
+                break
+        if choice is None:
+            unreachable.append(target)
+        elif added < MIX_LIMIT:
+            add(*choice)
+    print(f"vectors: slot mix of {added} headers shows {len(covered)} of {len(targets)} partial-product faults")
+    if added >= MIX_LIMIT:
+        raise ValueError("slot mix needs more headers than its limit")
+    # Count bit 0 with hash bit 0 moves an odd product by one, which never crosses 64 Ki
+    for row, bit, forced in unreachable:
+        print(f"vectors: no slot-mix header shows count bit {row}, hash bit {bit} forced to {forced}")
 
 
 def directed(builder, base, words):
@@ -522,6 +728,184 @@ def counter_sequences(builder, base):
     builder.counts += [counters.read(0, PORT_P), counters.read(0, PORT_Q)]
 
 
+def counter_sweep(builder, base):
+    """Every port twice in every lane, all ports down, and the model's 256 counts."""
+    rng = builder.extra
+    tables = base.copy()
+    ports = list(range(64))
+    rng.shuffle(ports)
+
+    # Group and member words: slot 240 + i on port ports[i % 64], a list without SRH below 64
+    # and one with SRH above, never one whose backup is the slot's own port
+    plain = [address for address, count in zip(LIST_WORK, LIST_WORK_COUNTS) if count <= 6]
+    with_srh = [address for address, count in zip(LIST_WORK, LIST_WORK_COUNTS) if count > 6]
+    start = len(builder.tables)
+    builder.write(tables, frr.GROUP, GROUP_SWEEP, group_word(SWEEP_SLOT, SWEEP_SLOTS))
+    for word in range(SWEEP_SLOTS // 4):
+        fields = []
+        for lane_slot in range(4):
+            index = 4 * word + lane_slot
+            port = ports[index % 64]
+            lists = [address for address in (plain if index < 64 else with_srh)
+                     if frr.RepairList(tables.repair[address]).backup_port != port]
+            fields.append(slot_field(port, rng.choice(lists), rng.randrange(1 << 16)))
+        builder.write(tables, frr.MEMBER, SWEEP_WORD + word, member_word(fields))
+    builder.section(T_SWEEP, start, len(builder.tables) - start)
+
+    # One header per slot; slot 240 + i needs folded-hash bits 15:9 equal to i
+    first = len(builder.headers)
+    for index in range(SWEEP_SLOTS):
+        header, length = builder.random_header(rng=rng)
+        header = with_hash16(header, (index << 9) | rng.randrange(512))
+        row = builder.add_header(tables, header, GROUP_SWEEP, length)
+        if builder.expects[row][0].slot_index != SWEEP_SLOT + index:
+            raise ValueError("sweep header missed its slot")
+    builder.section(H_SWEEP, first, SWEEP_SLOTS)
+    row_of_port = {port: first + index for index, port in enumerate(ports)}
+
+    # Two to four events per lane and port, shuffled, with a bubble at least every 32 cycles
+    counters = frr.RepairCounters()
+    idle = 0xFFFF
+    for lane in range(4):
+        rows = []
+        for port in range(64):
+            for _ in range(2 + (7 * port + 3 * lane) % 3):
+                rows.append(row_of_port[port] + 64 * rng.randrange(2))
+        rng.shuffle(rows)
+        sequence = []
+        since_idle = 0
+        for row in rows:
+            sequence.append(row)
+            since_idle += 1
+            if since_idle == 32 or rng.randrange(8) == 0:
+                sequence.append(idle)
+                since_idle = 0
+            header, group, length = builder.headers[row]
+            result = frr.process(tables, header, group, length, 0)
+            counters.event(lane, *result.event)
+        sequence += [idle] * 16
+        builder.section(S_SWEEP + lane, len(builder.sequence), len(sequence))
+        builder.sequence.extend(sequence)
+
+    builder.section(C_SWEEP, len(builder.counts), 256)
+    for lane in range(4):
+        for port in range(64):
+            builder.counts.append(counters.read(lane, port))
+
+
+def live_tick(k):
+    return frr.TICK_CYCLES - LIVE_PHASE + frr.TICK_CYCLES * k
+
+
+def port_waveform(port):
+    """Initial line and (edge, line) changes of one port in the liveness run.
+
+    Port p follows pattern p % 8; p // 8 picks a one-tick stagger and how
+    long before its tick the first at-limit change lands.
+    """
+    kind = port % 8
+    stagger = (port // 8) % 2
+    lead = LIVE_LEADS[port // 8]
+
+    def late(k):
+        return live_tick(k) - LIVE_MARGIN
+
+    def early(k):
+        return live_tick(k) + LIVE_MARGIN
+
+    def middle(k):
+        return live_tick(k) + 512
+
+    def toggle(first_tick, low_at_ticks):
+        # 256 edges each way, the line differing from the live bit at every tick
+        changes = []
+        for step in range(14):
+            value = (step % 2) if low_at_ticks else 1 - (step % 2)
+            changes.append((live_tick(first_tick) - 100 + 256 * step, value))
+        return changes
+
+    if kind == 0:
+        # Down and up, each at its limit
+        return 1, [(live_tick(1 + stagger) - lead, 0), (late(4 + stagger), 1)]
+    if kind == 1:
+        # Down for one tick only, then down and up
+        return 1, [(early(stagger), 0), (late(2 + stagger), 1), (early(3 + stagger), 0), (late(7 + stagger), 1)]
+    if kind == 2:
+        # Glitches, toggling faster than a tick, then down and up
+        return 1, ([(middle(0), 0), (middle(0) + 64, 1), (live_tick(1) - 200, 0), (live_tick(1) + 200, 1)]
+                   + toggle(2, True) + [(late(6 + stagger), 0), (late(8 + stagger), 1)])
+    if kind == 3:
+        # Down, up for nine ticks only, a dip at the tenth, then up
+        return 1, [(late(stagger), 0), (early(1 + stagger), 1), (late(11 + stagger), 0), (live_tick(11 + stagger) + 100, 1)]
+    if kind == 4:
+        # Up and down, each at its limit
+        return 0, [(live_tick(stagger) - lead, 1), (late(11 + stagger), 0)]
+    if kind == 5:
+        # Up glitches, up, down for one tick only, then down
+        return 0, [(middle(0), 1), (middle(0) + 100, 0), (live_tick(1) - 300, 1), (live_tick(1) + 300, 0),
+                   (late(2 + stagger), 1), (early(11 + stagger), 0), (late(13 + stagger), 1), (late(15 + stagger), 0)]
+    if kind == 6:
+        # Toggling, up, a down glitch over a tick, then down
+        return 0, (toggle(1, False) + [(late(6 + stagger), 1), (live_tick(16 + stagger) - 200, 0),
+                                       (live_tick(16 + stagger) + 200, 1), (late(18 + stagger), 0)])
+    # Up with a dip at the fifth tick, then down
+    return 0, [(late(stagger), 1), (live_tick(5 + stagger) - 100, 0), (live_tick(5 + stagger) + 100, 1), (late(17 + stagger), 0)]
+
+
+def liveness_run(builder):
+    """Port status schedule of the liveness run, the model's flips and its vector at each capture."""
+    initial = 0
+    changes = {}
+    for port in range(64):
+        value, waveform = port_waveform(port)
+        initial |= value << port
+        for edge, line in waveform:
+            changes.setdefault(edge, []).append((port, line))
+    schedule = []
+    status = initial
+    for edge in sorted(changes):
+        for port, line in changes[edge]:
+            status = (status & ~(1 << port)) | (line << port)
+        schedule.append((edge, status))
+
+    # Reset, load, then run to the start at the run's tick phase
+    captures = [100] + [live_tick(k) + LIVE_CAPTURE_DELAY for k in range(LIVE_TICKS)]
+    end = captures[-1] + 512
+    monitor = frr.LivenessMonitor()
+    release = frr.RESET_RELEASE_EDGE
+    start = release + frr.TICK_CYCLES + LIVE_PHASE
+    rows = dict(schedule)
+    flips = []
+    seen = []
+    current = initial
+    previous = None
+    went_down = 0
+    went_up = 0
+    for edge in range(1, start + end):
+        relative = edge - start
+        current = rows.get(relative, current)
+        monitor.edge(current, edge < release)
+        if monitor.loaded and previous is not None and monitor.live != previous:
+            flips.append((relative, monitor.live))
+            went_down |= previous & ~monitor.live
+            went_up |= monitor.live & ~previous
+        if relative in captures:
+            seen.append((relative, monitor.live))
+        previous = monitor.live if monitor.loaded else None
+    if went_down != frr.MASK64 or went_up != frr.MASK64:
+        raise ValueError(f"liveness run misses ports: down {went_down:016x}, up {went_up:016x}")
+
+    builder.section(L_LIVE_STATUS, len(builder.live), len(schedule) + 1)
+    builder.live.append((0, initial))
+    builder.live.extend(schedule)
+    builder.section(L_LIVE_FLIPS, len(builder.live), len(flips))
+    builder.live.extend(flips)
+    builder.section(L_LIVE_CAPTURES, len(builder.live), len(seen))
+    builder.live.extend(seen)
+    print(f"vectors: liveness run of {len(schedule)} status changes, {len(flips)} monitor changes, "
+          f"{len(seen)} captures")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
@@ -534,6 +918,8 @@ def main():
     directed(builder, tables, words)
     live_schedule(builder)
     counter_sequences(builder, tables)
+    counter_sweep(builder, tables)
+    liveness_run(builder)
 
     missing = [number for number, entry in enumerate(builder.sections) if entry is None]
     if missing:
