@@ -2,10 +2,50 @@
 
 BUILD ?= build
 export BUILD
+SIGNOFF_CORES ?= 4
 
-.PHONY: all
+.PHONY: all ci vectors-check function mutants early floorplan-check floorplan-check-spoiled
+
 all: test
 
 include tb/bench.mk
 include flow/lane.mk
 include flow/top.mk
+
+# The generated test inputs must match their generator
+vectors-check: vectors
+	git diff --exit-code --stat -- tests/cases
+	@echo "vectors-check: tests/cases matches its generator"
+
+# Sign-off's function checks on both levels
+function:
+	signoff run signoff/frr_lane.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
+	signoff run signoff/imlay_frr.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
+
+mutants:
+	signoff run signoff/imlay_frr.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_mutants
+
+# Constraints and taps on the placed lane and the synthesized top
+early: lane-gpl top-synth
+	signoff run signoff/frr_lane.toml --early $(BUILD)/frr_lane/3_2_scan.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_lane
+	signoff run signoff/imlay_frr.toml --early $(BUILD)/imlay_frr/1_synth.v -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_top
+
+# Floorplan and scan targets on the placed lane, and the check's own failure test
+floorplan-check: lane-gpl
+	openroad -python -exit scripts/check_floorplan.py frr_lane flow/frr_lane/settings.tcl $(BUILD)/frr_lane/3_2_scan.odb
+
+floorplan-check-spoiled: lane-gpl
+	@mkdir -p $(BUILD)/checks
+	GOOD_ODB=$(BUILD)/frr_lane/3_2_scan.odb BAD_ODB=$(BUILD)/checks/spoiled.odb \
+	  openroad -exit -no_init scripts/spoil_floorplan.tcl > $(BUILD)/checks/spoil.log 2>&1
+	sed 's/signal_layers {M2 M6}/signal_layers {M2 M7}/' flow/frr_lane/settings.tcl > $(BUILD)/checks/spoiled_settings.tcl
+	@if openroad -python -exit scripts/check_floorplan.py frr_lane $(BUILD)/checks/spoiled_settings.tcl \
+	  $(BUILD)/checks/spoiled.odb > $(BUILD)/checks/spoiled.log 2>&1; then \
+	  echo "floorplan-check-spoiled: the spoiled floorplan passed"; exit 1; \
+	else \
+	  grep '^FAIL' $(BUILD)/checks/spoiled.log; echo "floorplan-check-spoiled: the spoiled floorplan failed as it must"; \
+	fi
+
+# Continuous integration
+ci: vectors-check model-test test function mutants lane-gpl floorplan-check floorplan-check-spoiled early
+	@echo "ci: every step passed"

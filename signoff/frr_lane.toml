@@ -6,6 +6,48 @@ synth = "build/frr_lane/1_synth.v"
 odb = "build/frr_lane/6_final.odb"
 gds = "build/frr_lane/6_final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/frr_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frr_lane/shift.sdc"]
+
+# Partition budgets, derived from the top floorplan in the specification
+[[timing.port]]
+name = ["in_*"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["live_vector*", "tw_valid", "tw_target*", "tw_address*", "tw_data*", "rst_n"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["out_*"]
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = ["rep_*", "tw_done"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after floorplan and chains stitched after global placement"
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/sim/fakeram7_256x32.v"]
