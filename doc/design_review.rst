@@ -30,7 +30,7 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
        a write to the same address.
      - Bench case with same-port events 1, 2 and 3 cycles apart and a burst to
        one port, counts compared with the reference model
-     - Fixed in the plan. Test pending.
+     - Passes in the bench run ``counters``, which also reads all 256 counts.
    * - R2
      - The repair list held no egress port or next hop, so a repaired header
        left on the failed port.
@@ -39,7 +39,7 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
        second half. The event counts against the failed port.
      - Bench case with port 5 down and backup port 9, and a random run in which
        no repaired output names its failed port
-     - Fixed in the plan. Test pending.
+     - Passes in the bench runs ``repair`` and ``workload``.
    * - R3
      - A list written as two halves by two commands 80 to 150 ns apart lets 90
        to 160 headers per lane leave with the new address and the old segment
@@ -48,7 +48,7 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
      - The whole 256-bit list is staged and both halves are written in one
        bubble. Software writes a spare entry and then repoints.
      - Full-rate bench run that rewrites a list in use while its port is down
-     - Fixed in the plan. Test pending.
+     - Passes in the bench run ``repair``.
    * - R4
      - An APB reset during a pending write, then a new command in the first
        access after it, takes the old acknowledge as its own. The new write
@@ -61,7 +61,8 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
      - Bench runs with each reset alone, during a pending repair-list write and
        during a counter read, each followed by a command in the first APB cycle
        after release
-     - Fixed in the plan. Test pending.
+     - Passes in the bench runs ``apb_reset_write``, ``apb_reset_read``,
+       ``core_reset_write`` and ``core_reset_read``.
    * - R5
      - Group, member and one repair table in one column stack 210 um in a
        180 um outline. Two 256x128 take 168 um, or 198 um with the default
@@ -72,7 +73,9 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
        256x128 in a band.
      - Floorplan run with ``check_placement``, the CI floorplan check and
        ``signoff run --early``
-     - Fixed in the plan. Run pending.
+     - The 54% outline is 165.5 um tall, so the band is used. The floorplan
+       check and ``signoff run --early`` pass on the placed lane (run record
+       *frr_lane placement at 0.941 ns*).
    * - R6
      - Hold was planned at FF only, but it must also hold at SS.
      - Minor
@@ -80,7 +83,8 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
        repair at both corners.
      - ``signoff`` slack items for hold at both corners in ``func`` and
        ``shift``
-     - Fixed in the plan. Run pending.
+     - The lane flow repairs hold at SS and FF. The signed-off slack items are
+       pending.
    * - R7
      - The kit's ``fakeregfile_64x64`` model is single-port while its LEF and
        Liberty are two-port, and every kit model ORs a write into the old word.
@@ -90,7 +94,8 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
        with a plain overwrite and a defined read-during-write result.
      - Write-over check per wrapper (write 5, then 2, expect 2) on RTL and
        netlist
-     - Fixed in the plan. Test pending.
+     - Passes on RTL in the bench runs ``repair`` and ``counters``. Netlist run
+       pending.
    * - R8
      - The counter RAMs start random and nothing clears them. From all ones, one
        repaired header reads back 0.
@@ -99,7 +104,7 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
        command. A word whose bit is clear reads as zero.
      - Counter reads after reset and after one event, in gate simulation from
        random and all-ones starts
-     - Fixed in the plan. Test pending.
+     - Passes on RTL in the bench run ``counters``. Gate simulation pending.
    * - R9
      - After a core reset the liveness vector started from a constant. Started
        with every port up, headers to a down port went unrepaired for up to
@@ -109,14 +114,14 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
      - The vector is loaded once from the synchronized lines after release.
      - Bench run with ports up and down held through a core reset, checking the
        first headers after release
-     - Fixed in the plan. Test pending.
+     - Passes in the bench run ``core_reset_live``.
    * - R10
      - The eight counter RAMs put about 1.9 W/mm2 into the west arm. A 50 um
        bump pitch gives about 1.5% drop, over the top's 1.2% share.
      - Minor
      - Bumps over the west arm at most 40 um apart.
      - ``signoff`` IR check at the top with the bump array as sources
-     - Fixed in the plan. Run pending.
+     - Bumps are 32.4 um apart on each rail. The IR run is pending.
    * - R11
      - The counter RAMs' 624 timed inputs need about 36 ps of hold each at FF,
        about 1,900 buffers, which with scan shift can reach the 10% hold-buffer
@@ -125,7 +130,8 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
      - The counter RAMs are clocked 30 to 40 ps early, as the partitions' SRAMs
        are.
      - The project's hold-buffer area script after hold repair, at each level
-     - Fixed in the plan. Run pending.
+     - The lane clocks its memories 33 to 38 ps early. The top's counter RAMs
+       and the hold-buffer script are pending.
    * - R12
      - With port delays counted from the ideal edge, an output register clocked
        595 ps late with a 520 ps output delay needs 1,115 ps of a 911 ps
@@ -136,7 +142,8 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
        every corner, and neighbours are clocked at that arrival. The
        integration notes state it.
      - The SDC, and the ``signoff`` clocks and sdc checks
-     - Fixed in the plan. Run pending.
+     - The SDCs of both levels count from ``at_mean_arrival``. ``signoff run
+       --early`` passes the lane's port budgets.
    * - R13
      - The core reset's asynchronous assertion reached synchronous-reset
        registers untimed. Some took it one edge before others, so a lane could
@@ -146,7 +153,8 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
        flops in the APB domain, so assertion is timed.
      - Timing of the reset paths, and a bench run with a core reset during a
        table write
-     - Fixed in the plan. Test pending.
+     - The bench run ``core_reset_write`` passes. The reset paths are timed at
+       placement.
    * - R14
      - An event read just before a counter clear wrote back its old count plus
        one after the clear, or forwarded its sum across it.
@@ -154,7 +162,7 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
      - A clear at cycle c discards events read before c. Events read at c or
        later count from zero, and no forwarded sum crosses the clear.
      - Bench case with back-to-back events to one port during a clear
-     - Fixed in the plan. Test pending.
+     - Passes in the bench run ``counters``.
    * - R15
      - A core reset of 10 ``clk`` cycles during a busy command was reported as
        failed, but the core left reset, still saw the request and ran the
@@ -163,7 +171,7 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
      - The core holds its reset flag until it sees the APB side's request low,
        and ignores requests meanwhile.
      - Bench case with a 10-cycle core reset during a busy command
-     - Fixed in the plan. Test pending.
+     - Passes in the bench run ``core_reset_write``.
    * - R16
      - An APB reset dropped a write that some lanes already held. A new write
        then met a pending lane, which ignored it and answered with the old
@@ -173,7 +181,7 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
        without acknowledging. The APB side stays busy until then.
      - Bench case with an APB reset while lanes wait for a bubble, then a new
        write
-     - Fixed in the plan. Test pending.
+     - Passes in the bench run ``apb_reset_write``.
    * - R17
      - A 64-bit count read over the 32-bit APB had no snapshot. A low half read
        as 0xFFFFFFFF before a carry gives a count 2^32 short.
@@ -181,7 +189,7 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
      - One counter-read command captures both 64-bit counts and the liveness
        vector in one ``clk`` cycle into holding registers.
      - Bench case reading a count while its low half carries
-     - Fixed in the plan. Test pending.
+     - Passes in the bench run ``carry``.
 
 Two points were noted without being faults. The multiplier stage was estimated
 at about 840 ps of the 941 ps period in LVT, which is tight once scan flops and

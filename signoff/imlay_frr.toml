@@ -1,10 +1,28 @@
 include = "signoff/imlay_frr.limits.toml"
 design = "designs/imlay_frr.json"
 
+[vars]
+lane_views = "build/frr_lane"
+
 [files]
 synth = "build/imlay_frr/1_synth.v"
 odb = "build/imlay_frr/6_final.odb"
 gds = "build/imlay_frr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/imlay_frr/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/imlay_frr/shift.sdc"]
+
+# Scan is swapped after floorplan and stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after floorplan and the top's chains stitched after placement"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -20,6 +38,6 @@ model = ["rtl/sim/fakeram_256x128.v"]
 
 [[macro]]
 name = "frr_lane"
-lef = "build/frr_lane/frr_lane.lef"
+lef = "$lane_views/frr_lane.lef"
 gds = "build/frr_lane/6_final.gds"
-lib = { slow = "build/frr_lane/frr_lane_slow.lib", fast = "build/frr_lane/frr_lane_fast.lib" }
+lib = { slow = "$lane_views/frr_lane_slow.lib", typical = "$lane_views/frr_lane_typical.lib", fast = "$lane_views/frr_lane_fast.lib" }

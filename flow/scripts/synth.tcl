@@ -43,6 +43,15 @@ foreach {name value} $rtl_parameters {
 read_slang -D SYNTHESIS --top $design {*}$parameter_args {*}$rtl_files
 hierarchy -check -top $design
 
+# Keep register copies that the floorplan places apart
+# Flat synthesis would merge registers that load the same data, such as one copy per lane.
+if {[info exists keep_registers]} {
+  yosys proc
+  foreach pattern $keep_registers {
+    setattr -set keep 1 w:$pattern %ci1 t:\$dff t:\$adff t:\$dffe %u %u %i
+  }
+}
+
 # Elaborate and optimize flat, without the generic ABC pass
 # Carry chains map to Kogge-Stone prefix trees, and no full or half adder cells are used.
 synth -top $design -flatten -noabc -extra-map [file join $::env(FLOW_HOME) platforms common lcu_kogge_stone.v]
@@ -53,6 +62,8 @@ splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
 # Map flops and logic
+# Logic named in fast_logic is mapped first, for delay alone, because ABC cannot
+# see the memory clock-to-output in front of it and maps it as a chain.
 dfflibmap -liberty $primary_seq {*}$dont_use_args
 opt
 set constraints [file join $build_dir abc.constr]
@@ -60,6 +71,12 @@ set file [open $constraints w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_$primary_tag"
 puts $file "set_load 3.9"
 close $file
+if {[info exists fast_logic]} {
+  set speed_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+  foreach source $fast_logic {
+    abc -script $speed_script -constr $constraints {*}$liberty_args {*}$dont_use_args a:src=*$source*
+  }
+}
 abc -D $abc_delay_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
 setundef -zero
 splitnets

@@ -1,0 +1,96 @@
+# Top settings
+
+set design imlay_frr
+set rtl_files [concat [lsort [glob rtl/common/*.sv]] [lsort [glob rtl/top/*.sv]]]
+set rtl_parameters {}
+# Each lane has its own boundary registers at its clock leaf.
+set keep_registers {u_boundary*}
+set macro_masters {fakeregfile_64x64}
+set sdc_files {func constraints/imlay_frr/func.sdc shift constraints/imlay_frr/shift.sdc}
+set flow_mode func
+# The scan enable is left free in the flow, so that its tree is buffered and the shift paths get hold repair.
+set flow_free_inputs {scan_en}
+set threads 4
+
+# Lane partition views
+# The top reads the lane as a black box from its abstract and per-corner Liberty.
+# LANE_VIEWS points at another folder with the same three files.
+set lane_views build/frr_lane
+if {[info exists ::env(LANE_VIEWS)] && $::env(LANE_VIEWS) ne ""} {
+  set lane_views $::env(LANE_VIEWS)
+}
+set lane_master frr_lane
+set extra_lefs [list [file join $lane_views frr_lane.lef]]
+set extra_liberty(SS) [list [file join $lane_views frr_lane_slow.lib]]
+set extra_liberty(FF) [list [file join $lane_views frr_lane_fast.lib]]
+
+# Synthesis
+set vt_flavors {L R}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set abc_delay_ps 941
+# The counter adders sit between the counter RAMs' read data (240 ps with derate)
+# and their write data.
+set fast_logic {frr_counter_adder.sv}
+
+# Scan
+set scan_enable_port scan_en
+# Reset synchronizer flops keep their asynchronous reset, which no scan flop has.
+set scan_skip {u_core_reset_sync.* core_reset_sync_n_reg u_apb_reset_sync.* apb_reset_sync_n_reg}
+
+# Floorplan
+set site_name asap7sc7p5t
+set core_margin 1.08
+set x_step 0.432
+set y_step 2.16
+set lane_channel_max 12.0
+set arm_edge_margin 6.048
+# A lane's 864 output buffers fill about four rows under its partition, and the
+# rest of the south strip leaves room for spreading, taps and the pin escape.
+set south_strip 6.48
+# The north channel carries 331 broadcast and table-write bits east and 75 event
+# bits west over lanes 1 to 3, on M4 and M6 at about half their 36 tracks per um.
+set north_channel 21.6
+set west_utilization 0.55
+set west_ram_clearance 6.48
+set macro_halo 2.0
+# Rows between two facing counter RAMs, for the adders and forwarding muxes
+set ram_logic_width 8.64
+set tap_distance 25
+
+# Pins
+set pin_depth 0.24
+set corner_clearance 1.08
+set lane0_input_layer M4
+set lane0_input_tracks 3
+set lane_input_layer M5
+set lane_input_tracks 4
+set lane_output_layer M5
+set lane_output_tracks 2
+set west_layer M4
+set west_tracks 3
+
+# Power grid
+# Each rail has a 1.6 um M8 and M9 strap every 10.8 um.
+set mesh_width 1.6
+set mesh_pitch 10.8
+
+# Bumps
+# The counter RAMs put about 1.9 W/mm2 into the west arm, and the partitions are
+# at least as dense, so one step serves the whole L.
+set bump_pitch_max 40.0
+set bump_straps 3
+set bump_pad 16.0
+
+# Placement
+set place_density 0.60
+# A fanout limit makes repair build trees, not chains, on the scan enable.
+set max_fanout 24
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set port_buffer BUFx4_ASAP7_75t_L
+set setup_margin 0
+
+# Level scripts
+set macro_script flow/imlay_frr/macros.tcl
+set pin_script flow/imlay_frr/pins.tcl
+set grid_script flow/imlay_frr/grid.tcl
