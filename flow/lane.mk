@@ -9,9 +9,11 @@ LANE_GUI := env QT_QPA_PLATFORM=offscreen openroad -gui -exit -threads 8
 LANE_COMMON := flow/frr_lane/settings.tcl flow/scripts/stage.sh flow/scripts/libraries.tcl
 LANE_LOAD := $(LANE_COMMON) flow/scripts/load.tcl flow/scripts/checks.tcl
 LANE_SDC := constraints/frr_lane/func.sdc constraints/frr_lane/shift.sdc
+LANE_CORNERS := SS FF
+LANE_MULTI := env "CORNERS=$(LANE_CORNERS)" $(LANE_OPENROAD)
 LANE_RTL = $(sort $(wildcard rtl/lane/*.sv)) rtl/common/frr_clock_gate.sv
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-abstract
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-abstract lane-cts lane-route lane-final lane-views
 
 # Synthesis
 lane-synth:
@@ -46,8 +48,48 @@ lane-place: lane-gpl
 	  "frr_lane_placed.png" $(LANE_GUI) flow/scripts/report.tcl
 
 # Abstract and timing views for the top, one session a corner
+# They come from the routed database once it is newer than the placement.
+define LANE_VIEWS_RECIPE
+	@if [ -f $(LANE_STAMPS)/6_final ] && [ $(LANE_STAMPS)/6_final -nt $(LANE_STAMPS)/3_3_place ]; then \
+	  view_source=6_final; else view_source=3_3_place; fi; \
+	echo "views from $$view_source"; \
+	CORNER=SS VIEW_SOURCE=$$view_source $(LANE_RUN) 4_abstract_slow \
+	  "$(LANE_LOAD) $(LANE_SDC) flow/scripts/abstract.tcl flow/scripts/figures.tcl $(LANE_STAMPS)/$$view_source" \
+	  "frr_lane.lef frr_lane_slow.lib" $(LANE_OPENROAD) flow/scripts/abstract.tcl && \
+	CORNER=FF VIEW_SOURCE=$$view_source $(LANE_RUN) 4_abstract_fast \
+	  "$(LANE_LOAD) $(LANE_SDC) flow/scripts/abstract.tcl flow/scripts/figures.tcl $(LANE_STAMPS)/$$view_source" \
+	  "frr_lane_fast.lib" $(LANE_OPENROAD) flow/scripts/abstract.tcl && \
+	CORNER=TT VIEW_SOURCE=$$view_source $(LANE_RUN) 4_abstract_typical \
+	  "$(LANE_LOAD) $(LANE_SDC) flow/scripts/abstract.tcl flow/scripts/figures.tcl $(LANE_STAMPS)/$$view_source" \
+	  "frr_lane_typical.lib" $(LANE_OPENROAD) flow/scripts/abstract.tcl
+endef
+
 lane-abstract: lane-place
-	@CORNER=SS $(LANE_RUN) 4_abstract_slow "$(LANE_LOAD) $(LANE_SDC) flow/scripts/abstract.tcl $(LANE_STAMPS)/3_3_place" \
-	  "frr_lane.lef frr_lane_slow.lib" $(LANE_OPENROAD) flow/scripts/abstract.tcl
-	@CORNER=FF $(LANE_RUN) 4_abstract_fast "$(LANE_LOAD) $(LANE_SDC) flow/scripts/abstract.tcl $(LANE_STAMPS)/3_3_place" \
-	  "frr_lane_fast.lib" $(LANE_OPENROAD) flow/scripts/abstract.tcl
+	$(LANE_VIEWS_RECIPE)
+
+# Clock tree, memory clock taps, then setup and hold repair at both corners
+lane-cts: lane-place
+	@$(LANE_RUN) 4_1_cts "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/cts.tcl $(LANE_STAMPS)/3_3_place" \
+	  "4_1_cts.odb" $(LANE_OPENROAD) flow/scripts/cts.tcl
+	@$(LANE_RUN) 4_2_repair "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/cts_repair.tcl $(LANE_STAMPS)/4_1_cts" \
+	  "4_cts.odb" $(LANE_MULTI) flow/scripts/cts_repair.tcl
+
+# Global route with repair and antenna check, then detailed route
+lane-route: lane-cts
+	@$(LANE_RUN) 5_1_grt "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/global_route.tcl $(LANE_STAMPS)/4_2_repair" \
+	  "5_1_grt.odb" $(LANE_MULTI) flow/scripts/global_route.tcl
+	@$(LANE_RUN) 5_2_route "$(LANE_LOAD) flow/scripts/route.tcl $(LANE_STAMPS)/5_1_grt" \
+	  "5_2_route.odb" $(LANE_OPENROAD) flow/scripts/route.tcl
+
+# Fill, extraction and hand-off files, the GDS and the picture
+lane-final: lane-route
+	@$(LANE_RUN) 6_final "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/final.tcl $(LANE_STAMPS)/5_2_route" \
+	  "6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_SS.spef 6_final_FF.spef" $(LANE_MULTI) flow/scripts/final.tcl
+	@$(LANE_RUN) 6_gds "$(LANE_COMMON) flow/scripts/gds.tcl flow/scripts/stream.py $(LANE_STAMPS)/6_final" \
+	  "6_final.gds" $(LANE_OPENROAD) flow/scripts/gds.tcl
+	@$(LANE_RUN) 6_image "$(LANE_LOAD) flow/scripts/final_image.tcl $(LANE_STAMPS)/6_final" \
+	  "frr_lane_routed.png" $(LANE_GUI) flow/scripts/final_image.tcl
+
+# Views for the top from the routed lane
+lane-views: lane-final
+	$(LANE_VIEWS_RECIPE)

@@ -41,3 +41,42 @@ set scan_enable_fanout 24
 set place_density 0.70
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
+
+# Clock tree
+# The platform models clock wires at 51 ohm/um, while the tree is routed on M4 to M6 (M5 has 19).
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R}
+# Early leaves are slowed by weaker buffers to within the margin (ps) of the latest.
+set leaf_trim_buffers {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_R
+  BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R}
+set leaf_trim_margin 4
+set leaf_slew_limit 45
+set memory_clock_pin clk
+set memory_clock_buffers {BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set memory_drive_buffer BUFx6f_ASAP7_75t_L
+# The memories are clocked this far (ps) ahead of the flops' mean, because their
+# inputs need 50 ps of hold and the read path gains the time.
+set memory_clock_lead 35
+set memory_clock_window {30 40}
+# Taps are tree nets that arrive this far (ps) ahead of the memory target, nearest first.
+set memory_tap_gap {25 140}
+set memory_tap_trials 6
+
+# Timing repair after the tree and at global route
+set setup_margin 10
+set hold_margin 8
+
+# Routing
+set routing_adjustment 0.25
+
+# Fill
+set fill_cells {}
+foreach flavor $vt_flavors {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavor
+  }
+}
+
+# Stream-out
+set gds_allow_empty {fakeram.*}

@@ -23,6 +23,7 @@ set lane_master frr_lane
 set extra_lefs [list [file join $lane_views frr_lane.lef]]
 set extra_liberty(SS) [list [file join $lane_views frr_lane_slow.lib]]
 set extra_liberty(FF) [list [file join $lane_views frr_lane_fast.lib]]
+set extra_liberty(TT) [list [file join $lane_views frr_lane_typical.lib]]
 
 # Synthesis
 set vt_flavors {L R}

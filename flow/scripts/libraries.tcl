@@ -1,4 +1,4 @@
-# Kit views (needs design settings; gives tech_lef, cell_lefs, macro_lefs and liberty_files CORNER)
+# Kit views (needs design settings; gives tech_lef, cell_lefs, macro_lefs, cell_gds and liberty_files CORNER)
 
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 set tech_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
@@ -6,6 +6,11 @@ set tech_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
 set cell_lefs {}
 foreach flavor $vt_flavors {
   lappend cell_lefs [file join $platform_dir lef asap7sc7p5t_28_${flavor}_1x_220121a.lef]
+}
+
+set cell_gds {}
+foreach flavor $vt_flavors {
+  lappend cell_gds [file join $platform_dir gds asap7sc7p5t_28_${flavor}_220121a.gds]
 }
 
 set macro_lefs {}

@@ -1,4 +1,4 @@
-# Stage setup (env SETTINGS, BUILD, optional CORNER; gives build_dir, load_netlist, load_database, save_database)
+# Stage setup (env SETTINGS, BUILD, optional CORNER or CORNERS; gives build_dir, load_netlist, load_database, save_database)
 
 source $::env(SETTINGS)
 source [file join [file dirname [info script]] libraries.tcl]
@@ -13,11 +13,26 @@ set corner SS
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
+# CORNERS names several corners for one session, the first of them taken as corner
+set corners [list $corner]
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 0} {
+  set corners $::env(CORNERS)
+  set corner [lindex $corners 0]
+}
 
-# Read the views of one corner
+# Read the views of one corner, or of each named corner
 proc read_timing_views {} {
-  global corner platform_dir
+  global corner corners platform_dir
   source [file join $platform_dir liberty_suppressions.tcl]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach name $corners {
+      foreach file [liberty_files $name] {
+        read_liberty -corner $name $file
+      }
+    }
+    return
+  }
   foreach file [liberty_files $corner] {
     read_liberty $file
   }

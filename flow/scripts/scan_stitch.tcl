@@ -221,7 +221,8 @@ while {[llength $sinks] > $scan_enable_fanout} {
   for {set first 0} {$first < [llength $sinks]} {incr first $scan_enable_fanout} {
     set group [lrange $sinks $first [expr {$first + $scan_enable_fanout - 1}]]
     set name "scan_enable_tree_${level}_[llength $inputs]"
-    set net [odb::dbNet_create $block $name]
+    # Name the net apart from its buffer, because Verilog and SPEF readers take the two for one object.
+    set net [odb::dbNet_create $block ${name}_net]
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set x 0
     set y 0

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is the worst at SS
+(setup) with 5% OCV and 30 ps uncertainty, hold is the worst hold slack at
+SS, and area is the standard-cell area without taps. Overflow is that of the
+global-route estimate or of global routing. A dash means the run did not
+reach the stage that gives the figure.
+
+=====================================  =========  ==========  =========  ========  ========  =====  ==========
+Run                                    Stage      WNS (ns)    TNS (ns)   Hold      Overflow  DRC    Area (um2)
+=====================================  =========  ==========  =========  ========  ========  =====  ==========
+frr_lane, scan enable left to repair   placement  -1.455      -3,705     -0.010    \-        \-     \-
+frr_lane, ripple slot adder            placement  -0.043      \-         \-        \-        \-     \-
+frr_lane-place                         placement  +0.118      0          +0.016    0         \-     2,822
+imlay_frr, stand-in lane               placement  -0.046      -0.680     +0.014    \-        \-     \-
+imlay_frr, placed lane views           placement  -0.025      -0.169     +0.039    0         \-     \-
+imlay_frr, kept boundary registers     placement  -0.065      -1.658     +0.039    \-        \-     \-
+imlay_frr, adders with ABC -D 250      placement  -0.147      -16.42     +0.039    \-        \-     \-
+imlay_frr-place                        placement  +0.052      0          +0.038    0         \-     \-
+=====================================  =========  ==========  =========  ========  ========  =====  ==========
+
+Records: *frr_lane placement at 0.941 ns* (frr_lane-place.rst) and
+*imlay_frr placement at 0.941 ns* (imlay_frr-place.rst).
