@@ -17,8 +17,8 @@ word is given in *Imlay-FRR interface*, which you need beside this document.
 =========  ==============  ===================  =============  =====================================
 Level      Module          Instances            Planned cells  Memories
 =========  ==============  ===================  =============  =====================================
-Top        ``imlay_frr``   1                    12,000         8 ``fakeregfile_64x64`` (two-port)
-Partition  ``frr_lane``    ``u_lane0`` to       25,000 each    ``fakeram7_256x32`` and 3
+Top        ``imlay_frr``   1                    15,000         8 ``fakeregfile_64x64`` (two-port)
+Partition  ``frr_lane``    ``u_lane0`` to       20,000 each    ``fakeram7_256x32`` and 3
                            ``u_lane3``, all R0                 ``fakeram_256x128``
 =========  ==============  ===================  =============  =====================================
 
@@ -515,10 +515,13 @@ The top's own port delays are referenced the same way. Block and neighbour
 therefore agree on one launch edge, and neither counts the insertion delay in
 its budget.
 
-The lane inputs enter on the notch's inner edges. Lanes 1 to 3 take them on
-the south-facing edge, at most about 60 um from the partition's north edge.
-Lane 0 takes them on the west-facing edge and runs further, across the north
-channel. About 100 ps of buffered top wire covers both. ``live_vector``,
+The lane inputs enter on the notch's inner edges. In the placed top (run
+record *imlay_frr placement at 0.941 ns*) the partitions' north edges lie at
+y = 174.15 um and the notch's south-facing edge at y = 196.56 um, so lanes 1
+to 3 take their inputs about 22 um above their own pins. Lane 0 takes them on
+the west-facing edge at x = 96.77 um, between y = 197.7 and 247.2 um, and
+runs up to about 165 um to its pins across the north channel. About 100 ps of
+buffered top wire covers both. ``live_vector``,
 ``tw_*`` and ``rst_n`` come from top registers at the lane's north edge. The
 outputs cross the south strip. ``rep_*`` and ``tw_done`` run to the counters
 and the engine in the west arm, up to about 400 um for lane 3.
@@ -546,8 +549,16 @@ Size parameter
 ``USIDS`` is a parameter of ``frr_lane`` that sets the uSIDs per repair list,
 6 to 12, with 12 as the default. It moves the size of the packer and the
 shifter, and thus the cell count, more than any other parameter. Memories,
-pipeline depth and throughput do not change with it. The planned sizes, at
-``USIDS`` of 12, are 25,000 cells for each partition and 12,000 at the top.
+pipeline depth and throughput do not change with it. The plan assumed 25,000
+cells for each partition and 12,000 at the top, at ``USIDS`` of 12.
+
+The first synthesis gave 15,590 lane cells at ``USIDS`` of 6, 17,409 at 9 and
+17,640 at 12, so ``USIDS`` is set to 12, the value nearest the plan. The lane
+then has 19,578 placed cells (run record *frr_lane placement at 0.941 ns*).
+The corrected planned size is therefore 20,000 placed cells for each
+partition, about 24,000 after the clock tree and repair, and 15,000
+synthesized cells at the top, whose per-lane boundary registers and counter
+adders mapped for delay add to the first estimate.
 
 Verification
 ------------

@@ -122,20 +122,18 @@ def check_macros(block, targets):
 
 
 def check_keep_out(block, inst, halo):
-    """No standard cell may sit in the halo around a macro."""
+    """No placement row may reach into the halo around a macro."""
     margin = int(round(halo * block.getDbUnitsPerMicron())) - 1
     box = inst.getBBox()
-    intruders = []
-    for other in block.getInsts():
-        if other.getMaster().isBlock() or not other.isPlaced():
-            continue
-        cell = other.getBBox()
+    intruding = []
+    for row in block.getRows():
+        cell = row.getBBox()
         if (cell.xMax() > box.xMin() - margin and cell.xMin() < box.xMax() + margin
                 and cell.yMax() > box.yMin() - margin and cell.yMin() < box.yMax() + margin):
-            intruders.append(other.getName())
-    report(not intruders, f"macros/{inst.getName()}/halo",
-           f"no cell within {halo} um" if not intruders
-           else f"{len(intruders)} cells within {halo} um, e.g. {intruders[0]}")
+            intruding.append(row.getName())
+    report(not intruding, f"macros/{inst.getName()}/halo",
+           f"no row within {halo} um" if not intruding
+           else f"{len(intruding)} rows within {halo} um, e.g. {intruding[0]}")
 
 
 def check_pin_side(block, inst):
