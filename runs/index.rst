@@ -13,6 +13,7 @@ Run                                    Stage      WNS (ns)    TNS (ns)   Hold   
 frr_lane, scan enable left to repair   placement  -1.455      -3,705     -0.010    \-        \-     \-
 frr_lane, ripple slot adder            placement  -0.043      \-         \-        \-        \-     \-
 frr_lane-place                         placement  +0.118      0          +0.016    0         \-     2,822
+frr_lane-route                         sign-off   +0.088      0          -0.0035   \-        0      3,846
 imlay_frr, stand-in lane               placement  -0.046      -0.680     +0.014    \-        \-     \-
 imlay_frr, placed lane views           placement  -0.025      -0.169     +0.039    0         \-     \-
 imlay_frr, kept boundary registers     placement  -0.065      -1.658     +0.039    \-        \-     \-
@@ -20,5 +21,7 @@ imlay_frr, adders with ABC -D 250      placement  -0.147      -16.42     +0.039 
 imlay_frr-place                        placement  +0.052      0          +0.038    0         \-     \-
 =====================================  =========  ==========  =========  ========  ========  =====  ==========
 
-Records: *frr_lane placement at 0.941 ns* (frr_lane-place.rst) and
-*imlay_frr placement at 0.941 ns* (imlay_frr-place.rst).
+Records: *frr_lane placement at 0.941 ns*, *frr_lane
+clock tree, routing and first whole sign-off run* and
+*imlay_frr placement at 0.941 ns*. The sign-off row's
+hold figure is the worst over SS, TT and FF.

@@ -5,7 +5,7 @@ load_database 6_final
 
 # Draw the routed block with its macros, cells and signal wires
 gui::set_display_controls "*" visible true
-foreach control {Tracks/* Rows/* "Misc/GCell grid" "Heat Maps/*" Nets/Power Nets/Ground Misc/Instances/Physical*} {
+foreach control {Tracks/* Rows/* "Misc/GCell grid" "Heat Maps/*" Nets/Power Nets/Ground} {
   gui::set_display_controls $control visible false
 }
 set die [[ord::get_db_block] getDieArea]

@@ -19,7 +19,7 @@ top logic with its counter RAMs in the west arm.
 The design is not signed off. Both levels are placed at 0.941 ns from the
 full-size RTL, and the lane has been routed to GDS. The table gives each
 target against its measured figure and the run that measured it. Run records
-are in runs/, with their table in [runs/index.rst](runs/index.rst).
+are in runs/, with one table of all runs beside them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,6 +31,12 @@ are in runs/, with their table in [runs/index.rst](runs/index.rst).
 | Coverage | 90% of lines and branches | passes | `signoff --only coverage` |
 | Lane placed setup slack, SS | at least -0.047 ns | +0.118 ns | frr_lane-place |
 | Top placed setup slack, SS | at least -0.047 ns | +0.052 ns (estimate) | imlay_frr-place |
+| Lane routed setup slack, SS | at least 0 | +0.088 ns | frr_lane-route |
+| Lane routed hold slack, SS, TT and FF | at least 0 | -0.0035 ns at FF (6 endpoints) | frr_lane-route |
+| Lane insertion and flop skew | at most 595 ps, 30 ps | 255 ps, 13.7 ps | frr_lane-route |
+| Lane memory clock lead | 30 to 40 ps | 32.7 to 37.6 ps | frr_lane-route |
+| Lane hold buffers, SLVT | under 10% of area, at most 25% of cells | 6.68%, none | frr_lane-route |
+| Lane DRC, LVS | clean | router 0, drc and lvs pass | frr_lane-route |
 | Lane cells | planned 25,000 | 19,578 placed (`USIDS` = 12) | frr_lane-place |
 | Top cells | planned 12,000 | 14,849 synthesized, 20,880 placed | imlay_frr-place |
 | Partition outline | 2:1 at 54% | 82.7 x 165.5 um core, 54% | frr_lane-place |
@@ -54,11 +60,14 @@ tree and repair) and 15,000 synthesized cells at the top.
 - Constraints by mode (`func`, `shift`) for both levels in constraints/.
 - The flow for both levels through placement, with scan swap and (in the
   lane) chains stitched by location, and the lane through clock tree,
-  routing and GDS.
+  routing and GDS, with a first whole `signoff run` of the lane.
 
 ### Open
 
-- Sign-off of both levels. The items that fail stand in signoff/pending.
+- Sign-off of both levels. The lane's whole run failed on its final netlist,
+  which Yosys cannot read (a scan-enable buffer named like its net), on a few
+  ps of hold at FF and TT and on one slew; these and the top stand in
+  signoff/pending.
 - The top's own scan chains are not stitched yet.
 - The top's clock tree, routing and GDS, flat timing across both levels, the
   clock report, the IR analysis and the project's own sign-off scripts
