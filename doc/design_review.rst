@@ -83,8 +83,9 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
        repair at both corners.
      - ``signoff`` slack items for hold at both corners in ``func`` and
        ``shift``
-     - The lane flow repairs hold at SS and FF. The signed-off slack items are
-       pending.
+     - The lane flow repairs hold at SS and FF. The lane's first whole
+       sign-off run missed hold by 3.5 ps at FF and 0.2 ps at TT on six
+       endpoints, so the item stays open.
    * - R7
      - The kit's ``fakeregfile_64x64`` model is single-port while its LEF and
        Liberty are two-port, and every kit model ORs a write into the old word.
@@ -130,8 +131,9 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
      - The counter RAMs are clocked 30 to 40 ps early, as the partitions' SRAMs
        are.
      - The project's hold-buffer area script after hold repair, at each level
-     - The lane clocks its memories 33 to 38 ps early. The top's counter RAMs
-       and the hold-buffer script are pending.
+     - The lane clocks its memories 33 to 38 ps early, and its hold buffers
+       are 6.7% of cell area after repair at SS and FF. The top's counter
+       RAMs and the hold-buffer script are pending.
    * - R12
      - With port delays counted from the ideal edge, an output register clocked
        595 ps late with a 520 ps output delay needs 1,115 ps of a 911 ps
