@@ -44,8 +44,9 @@ are in runs/, with one table of all runs beside them.
 
 The top's slack is marked as an estimate because the partitions are timed by
 views of the placed lane, whose clock is still ideal, and the counter RAMs
-have a typical view only. Figures come from the commit that adds this README
-and its run records.
+have a typical view only. The placement figures of both levels were
+reproduced from a clean checkout of commit d033d96 (lane +0.118 ns, top
++0.052 ns); the lane's routed figures come from its run record.
 
 `USIDS` is set to 12, the largest accepted value, and the partition still has
 about 20,000 placed cells, not the 25,000 planned. The corrected planned size
