@@ -4,7 +4,9 @@ frr_lane clock tree, routing and first whole sign-off run
 This run took the placed lane through the clock tree, repair at SS and FF,
 global and detailed routing on M1 to M6, fill, extraction and GDS, and then
 ran every check of ``signoff run signoff/frr_lane.toml``. The verdict was
-SIGNOFF FAIL. Each miss stands in signoff/pending.
+SIGNOFF FAIL. Each miss stands in signoff/pending. The run was made from the
+working files just before commit cb1abb5, which holds its flow scripts, and
+was not repeated from a clean checkout.
 
 .. image:: frr_lane_route.png
    :width: 240
