@@ -67,16 +67,20 @@ endef
 lane-abstract: lane-place
 	$(LANE_VIEWS_RECIPE)
 
-# Clock tree, memory clock taps, then setup and hold repair at both corners
+# Clock tree and memory clock taps, setup and hold repair at both corners, then memory clock sizing on routed wires
 lane-cts: lane-place
 	@$(LANE_RUN) 4_1_cts "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/cts.tcl $(LANE_STAMPS)/3_3_place" \
 	  "4_1_cts.odb" $(LANE_OPENROAD) flow/scripts/cts.tcl
 	@$(LANE_RUN) 4_2_repair "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/cts_repair.tcl $(LANE_STAMPS)/4_1_cts" \
 	  "4_cts.odb" $(LANE_MULTI) flow/scripts/cts_repair.tcl
+	@$(LANE_RUN) 4_3_memory "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/memory_clock.tcl \
+	  flow/scripts/memory_sizing.tcl $(LANE_STAMPS)/4_2_repair" \
+	  "4_3_memory.odb" $(LANE_MULTI) flow/scripts/memory_clock.tcl
 
 # Global route with repair and antenna check, then detailed route
 lane-route: lane-cts
-	@$(LANE_RUN) 5_1_grt "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/global_route.tcl $(LANE_STAMPS)/4_2_repair" \
+	@$(LANE_RUN) 5_1_grt "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/global_route.tcl \
+	  flow/scripts/memory_sizing.tcl $(LANE_STAMPS)/4_3_memory" \
 	  "5_1_grt.odb" $(LANE_MULTI) flow/scripts/global_route.tcl
 	@$(LANE_RUN) 5_2_route "$(LANE_LOAD) flow/scripts/route.tcl $(LANE_STAMPS)/5_1_grt" \
 	  "5_2_route.odb" $(LANE_OPENROAD) flow/scripts/route.tcl
@@ -84,7 +88,7 @@ lane-route: lane-cts
 # Fill, extraction and hand-off files, the GDS and the picture
 lane-final: lane-route
 	@$(LANE_RUN) 6_final "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/final.tcl $(LANE_STAMPS)/5_2_route" \
-	  "6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_SS.spef 6_final_FF.spef" $(LANE_MULTI) flow/scripts/final.tcl
+	  "6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_SS.spef 6_final_TT.spef 6_final_FF.spef" $(LANE_MULTI) flow/scripts/final.tcl
 	@$(LANE_RUN) 6_gds "$(LANE_COMMON) flow/scripts/gds.tcl flow/scripts/stream.py $(LANE_STAMPS)/6_final" \
 	  "6_final.gds" $(LANE_OPENROAD) flow/scripts/gds.tcl
 	@$(LANE_RUN) 6_image "$(LANE_LOAD) flow/scripts/final_image.tcl $(LANE_STAMPS)/6_final" \

@@ -47,28 +47,40 @@ set clock_layers {M4 M6}
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R}
-# Early leaves are slowed by weaker buffers to within the margin (ps) of the latest.
+# Early leaves are slowed by weaker buffers to within the margin (ps) of the latest,
+# as far as the slew limit (ps, slow corner) allows.
 set leaf_trim_buffers {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_R
-  BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R}
+  BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R}
 set leaf_trim_margin 4
 set leaf_slew_limit 45
 set memory_clock_pin clk
-set memory_clock_buffers {BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set memory_drive_buffer BUFx6f_ASAP7_75t_L
+set memory_clock_buffers {BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set memory_drive_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+# A memory clock pin loads 25 fF, so its slew limit (ps, slow corner) stands apart from the leaves'.
+set memory_slew_limit 60
 # The memories are clocked this far (ps) ahead of the flops' mean, because their
 # inputs need 50 ps of hold and the read path gains the time.
 set memory_clock_lead 35
 set memory_clock_window {30 40}
+# Placement estimates read the long tap wires slow, by about 15 ps against the
+# global route, so the taps are first chosen for a shorter lead and sized later.
+set memory_placement_lead 22
 # Taps are tree nets that arrive this far (ps) ahead of the memory target, nearest first.
 set memory_tap_gap {25 140}
 set memory_tap_trials 6
 
 # Timing repair after the tree and at global route
+# Margins in ps, and in percent for slew and capacitance
 set setup_margin 10
 set hold_margin 8
+set route_hold_margin 12
+set electrical_margin 20
 
 # Routing
 set routing_adjustment 0.25
+set route_source 4_3_memory
 
 # Fill
 set fill_cells {}

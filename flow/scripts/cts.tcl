@@ -43,13 +43,13 @@ proc refresh_nets {nets} {
   }
 }
 
-# Return {mean worst_slew} over the flop clock pins on a net
+# Return {mean worst_slew} over the flop clock pins on a net, or {} for a net without flops
 proc leaf_figures {net} {
   set times {}
   set slew 0.0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] isBlock] == 0 && [[$iterm getMTerm] getName] eq "CLK"
-        && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
       set pin [get_pins [[$iterm getInst] getName]/CLK]
       lappend times [clock_arrival $pin]
       set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
@@ -62,15 +62,14 @@ proc leaf_figures {net} {
 }
 
 # Slow the early leaves towards the latest
-# The builder leaves about 30 ps between its leaves. Swapping an early leaf
-# buffer for a weaker one narrows that, at the cost of some insertion.
+# The builder leaves about 30 ps between its leaves. A weaker buffer on an early
+# leaf narrows that here, and the global route stage trims again on its wires.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
     continue
   }
-  set output [[$inst findITerm Y] getNet]
-  set figures [leaf_figures $output]
+  set figures [leaf_figures [[$inst findITerm Y] getNet]]
   if {[llength $figures] > 0} {
     lappend leaves [list $inst [lindex $figures 0]]
   }
@@ -84,7 +83,8 @@ foreach leaf $leaves {
     continue
   }
   set nets [list [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]]
-  set best_master [$inst getMaster]
+  set original [$inst getMaster]
+  set best_master $original
   set best_error [expr {abs($mean - $leaf_target)}]
   foreach master [masters $leaf_trim_buffers] {
     $inst swapMaster $master
@@ -98,7 +98,7 @@ foreach leaf $leaves {
   }
   $inst swapMaster $best_master
   refresh_nets $nets
-  if {[$best_master getName] ne [lindex $clock_buffers 0]} {
+  if {$best_master ne $original} {
     incr trimmed
   }
 }
@@ -107,15 +107,28 @@ lassign [clock_sink_arrivals] flops
 puts [format "Trimmed %d of %d leaves towards %.1f ps, flop skew %.1f ps" $trimmed [llength $leaves] $leaf_target \
   [expr {[tcl::mathfunc::max {*}[dict values $flops]] - [tcl::mathfunc::min {*}[dict values $flops]]}]]
 
-# List the tree's nets with their driver's arrival and location
-proc tree_nets {} {
+# Return 1 for a net that hangs below the root through buffers alone
+# A net below a clock gate would stop the memory whenever the gate is shut.
+proc ungated {net root} {
+  while {$net ne $root} {
+    set input [[net_driver $net] findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+
+# List the ungated tree nets with their driver's arrival and location
+proc tree_nets {root} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clkbuf* [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
-    if {$net ne "NULL"} {
+    if {$net ne "NULL" && [ungated $net $root]} {
       lappend found [list $net [clock_arrival [get_pins [$inst getName]/Y]] [$inst getLocation]]
     }
   }
@@ -171,7 +184,7 @@ proc flop_mean {} {
 # The tap buffer stands beside a tree buffer, so the tree sees one small load, and
 # drives the long wire. The drive buffer stands at the memory pin, so the clock
 # edge there stays sharp.
-set memory_target [expr {[flop_mean] - $memory_clock_lead}]
+set memory_target [expr {[flop_mean] - $memory_placement_lead}]
 puts [format "Memory target %.1f ps" $memory_target]
 set dbu [$block getDbUnitsPerMicron]
 set memory_buffers {}
@@ -190,7 +203,7 @@ foreach inst $memories {
 
   # Take the nearest tree nets that arrive early enough for the buffers and their wire
   set candidates {}
-  foreach entry [tree_nets] {
+  foreach entry [tree_nets $root_net] {
     lassign $entry net arrival location
     lassign $location x y
     set gap [expr {$memory_target - $arrival}]
@@ -210,7 +223,7 @@ foreach inst $memories {
   lassign [lindex $taps 0] net x y
   $iterm connect $net
   estimate_parasitics -placement
-  insert_buffer -buffer_cell $memory_drive_buffer -load_pins [get_pins $name/$memory_clock_pin] \
+  insert_buffer -buffer_cell [lindex $memory_drive_buffers 0] -load_pins [get_pins $name/$memory_clock_pin] \
     -location [list [expr {double($drive_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name ${name}_clock_drive -net_name ${name}_clock
   set drive [net_driver [$iterm getNet]]
@@ -231,7 +244,7 @@ foreach inst $memories {
 
 # Tune the memories again, since their taps moved the flops' mean
 estimate_parasitics -placement
-set memory_target [expr {[flop_mean] - $memory_clock_lead}]
+set memory_target [expr {[flop_mean] - $memory_placement_lead}]
 puts [format "Memory target %.1f ps" $memory_target]
 foreach entry $memory_buffers {
   lassign $entry buffer memory_pin taps
@@ -244,17 +257,6 @@ estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-
-# Stop at a memory clocked outside its window
-set memory_target [expr {[flop_mean] - $memory_clock_lead}]
-lassign $memory_clock_window least most
-foreach entry $memory_buffers {
-  set memory_pin [lindex $entry 1]
-  set lead [expr {$memory_target + $memory_clock_lead - [clock_arrival $memory_pin]}]
-  if {$lead < $least || $lead > $most} {
-    error [format "%s leads the flops by %.1f ps, outside %s" [get_full_name $memory_pin] $lead $memory_clock_window]
-  }
-}
 
 save_database 4_1_cts
 

@@ -1,4 +1,4 @@
-# Final stage (env CORNERS; reads 5_2_route.odb; writes 6_final.odb, .def, .v, .sdc, a SPEF per corner and reports/final_*)
+# Final stage (env CORNERS; reads 5_2_route.odb; writes 6_final.odb, .def, .v, .sdc, SPEF for SS, TT and FF, and reports/final_*)
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] figures.tcl]
@@ -25,10 +25,11 @@ foreach pattern {TAPCELL* FILLER* DECAP*} {
 write_verilog -remove_cells [lsort -unique $physical_only] [file join $build_dir 6_final.v]
 
 # Extract the wires, with one rule set for every corner
-# The kit has a single set of extraction rules, so the corners' SPEF files differ only in name.
+# The kit has a single set of extraction rules, so the SPEF files of the slow,
+# typical and fast views differ only in name.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-foreach name $corners {
+foreach name {SS TT FF} {
   write_spef [file join $build_dir 6_final_$name.spef]
   puts "Wrote [file join $build_dir 6_final_$name.spef]"
 }

@@ -3,9 +3,9 @@
 source [file join [file dirname [info script]] load.tcl]
 load_database 6_final
 
-# Draw the routed block with its macros, cells and signal wires
+# Draw the routed block with its macros and signal wires
 gui::set_display_controls "*" visible true
-foreach control {Tracks/* Rows/* "Misc/GCell grid" "Heat Maps/*" Nets/Power Nets/Ground} {
+foreach control {Tracks/* Rows/* "Misc/GCell grid" "Heat Maps/*" Nets/Power Nets/Ground Instances/StdCells/* Instances/Physical/* "Misc/Instances/*" Layers/M1} {
   gui::set_display_controls $control visible false
 }
 set die [[ord::get_db_block] getDieArea]

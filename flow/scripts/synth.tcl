@@ -43,14 +43,20 @@ foreach {name value} $rtl_parameters {
 read_slang -D SYNTHESIS --top $design {*}$parameter_args {*}$rtl_files
 hierarchy -check -top $design
 
+yosys proc
+
 # Keep register copies that the floorplan places apart
 # Flat synthesis would merge registers that load the same data, such as one copy per lane.
 if {[info exists keep_registers]} {
-  yosys proc
   foreach pattern $keep_registers {
     setattr -set keep 1 w:$pattern %ci1 t:\$dff t:\$adff t:\$dffe %u %u %i
   }
 }
+
+# Map arrays to one register per entry
+# Shift-register arrays would otherwise be widened into a few wide words, whose
+# bits no longer carry the entry's name.
+memory -nowiden
 
 # Elaborate and optimize flat, without the generic ABC pass
 # Carry chains map to Kogge-Stone prefix trees, and no full or half adder cells are used.
