@@ -4,23 +4,24 @@ BUILD ?= build
 export BUILD
 SIGNOFF_CORES ?= 4
 
-.PHONY: all ci vectors-check function mutants early floorplan-check floorplan-check-spoiled
+.PHONY: all ci vectors-check function mutants early floorplan-check floorplan-check-spoiled signoff
 
 all: test
 
 include tb/bench.mk
 include flow/lane.mk
 include flow/top.mk
+include tb/checks.mk
 
 # The generated test inputs must match their generator
 vectors-check: vectors
 	git diff --exit-code --stat -- tests/cases
 	@echo "vectors-check: tests/cases matches its generator"
 
-# Sign-off's function checks on both levels
+# Sign-off's function checks on both levels, with coverage of the whole RTL from the top's bench
 function:
 	signoff run signoff/frr_lane.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_lane
-	signoff run signoff/imlay_frr.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/imlay_frr.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top
 
 mutants:
 	signoff run signoff/imlay_frr.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_mutants
@@ -49,3 +50,17 @@ floorplan-check-spoiled: lane-gpl
 # Continuous integration
 ci: vectors-check model-test test function mutants lane-gpl floorplan-check floorplan-check-spoiled early
 	@echo "ci: every step passed"
+
+# The project's own checks on the final netlists
+.PHONY: own-checks
+own-checks: scan-shift four-state
+
+# Every level from its RTL to GDS, then sign-off of each level and the project's own checks
+# Each step runs even when an earlier one fails, and the target fails if any did.
+signoff: lane-views top-final
+	@status=0; \
+	signoff run signoff/frr_lane.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/imlay_frr.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; fi; \
+	exit $$status

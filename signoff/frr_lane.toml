@@ -48,6 +48,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and chains stitched after global placement"
 
+# Byte counts of 40, 80 and 104 are multiples of 8
+[[allow]]
+what = "constant_output"
+names = ["out_bytes[0]", "out_bytes[1]", "out_bytes[2]"]
+reason = "every byte count the lane emits (40, 80 or 104) is a multiple of 8, so the three low bits are held at 0"
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/sim/fakeram7_256x32.v"]

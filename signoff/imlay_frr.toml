@@ -24,6 +24,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after floorplan and the top's chains stitched after placement"
 
+# Byte counts of 40, 80 and 104 are multiples of 8
+[[allow]]
+what = "constant_output"
+names = ["lane*_out_bytes[0]", "lane*_out_bytes[1]", "lane*_out_bytes[2]"]
+reason = "every byte count a lane emits (40, 80 or 104) is a multiple of 8, so the three low bits are held at 0"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/sim/fakeregfile_64x64.v"]
