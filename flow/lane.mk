@@ -77,18 +77,21 @@ lane-cts: lane-place
 	  flow/scripts/memory_sizing.tcl $(LANE_STAMPS)/4_2_repair" \
 	  "4_3_memory.odb" $(LANE_MULTI) flow/scripts/memory_clock.tcl
 
-# Global route with repair and antenna check, then detailed route
+# Global route with repair and antenna check, detailed route, and an ECO on the extracted wires
 lane-route: lane-cts
 	@$(LANE_RUN) 5_1_grt "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/global_route.tcl \
 	  flow/scripts/memory_sizing.tcl $(LANE_STAMPS)/4_3_memory" \
 	  "5_1_grt.odb" $(LANE_MULTI) flow/scripts/global_route.tcl
 	@$(LANE_RUN) 5_2_route "$(LANE_LOAD) flow/scripts/route.tcl $(LANE_STAMPS)/5_1_grt" \
 	  "5_2_route.odb" $(LANE_OPENROAD) flow/scripts/route.tcl
+	@$(LANE_RUN) 5_3_eco "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/eco.tcl $(LANE_STAMPS)/5_2_route" \
+	  "5_3_eco.odb" $(LANE_MULTI) flow/scripts/eco.tcl
 
 # Fill, extraction and hand-off files, the GDS and the picture
 lane-final: lane-route
-	@$(LANE_RUN) 6_final "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/final.tcl $(LANE_STAMPS)/5_2_route" \
-	  "6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_SS.spef 6_final_TT.spef 6_final_FF.spef" $(LANE_MULTI) flow/scripts/final.tcl
+	@$(LANE_RUN) 6_final "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/final.tcl $(LANE_STAMPS)/5_3_eco" \
+	  "6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_SS.spef 6_final_TT.spef 6_final_FF.spef" \
+	  env FINAL_SOURCE=5_3_eco $(LANE_MULTI) flow/scripts/final.tcl
 	@$(LANE_RUN) 6_gds "$(LANE_COMMON) flow/scripts/gds.tcl flow/scripts/stream.py $(LANE_STAMPS)/6_final" \
 	  "6_final.gds" $(LANE_OPENROAD) flow/scripts/gds.tcl
 	@$(LANE_RUN) 6_image "$(LANE_LOAD) flow/scripts/final_image.tcl $(LANE_STAMPS)/6_final" \

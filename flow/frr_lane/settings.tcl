@@ -64,9 +64,11 @@ set memory_slew_limit 60
 # inputs need 50 ps of hold and the read path gains the time.
 set memory_clock_lead 35
 set memory_clock_window {30 40}
-# Placement estimates read the long tap wires slow, by about 15 ps against the
-# global route, so the taps are first chosen for a shorter lead and sized later.
-set memory_placement_lead 22
+# Taps are chosen on placement estimates for a lead of their own and sized later
+# on global-route parasitics. Chosen for 22 ps, the repair tables' taps were too
+# late to reach 30 ps even with the strongest buffers, and weaker buffers can
+# always take lead away.
+set memory_placement_lead 30
 # Taps are tree nets that arrive this far (ps) ahead of the memory target, nearest first.
 set memory_tap_gap {25 140}
 set memory_tap_trials 6

@@ -1,8 +1,12 @@
-# Final stage (env CORNERS; reads 5_2_route.odb; writes 6_final.odb, .def, .v, .sdc, SPEF for SS, TT and FF, and reports/final_*)
+# Final stage (env CORNERS and FINAL_SOURCE; reads 5_2_route.odb or FINAL_SOURCE; writes 6_final.odb, .def, .v, .sdc, SPEF for SS, TT and FF, and reports/final_*)
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] figures.tcl]
-load_database 5_2_route
+set source 5_2_route
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set source $::env(FINAL_SOURCE)
+}
+load_database $source
 set reports [file join $build_dir reports]
 
 # Fill every row
