@@ -12,6 +12,7 @@ include tb/bench.mk
 include flow/lane.mk
 include flow/top.mk
 include tb/checks.mk
+include scripts/checks.mk
 
 # The generated test inputs must match their generator
 vectors-check: vectors

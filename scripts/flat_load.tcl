@@ -1,0 +1,187 @@
+# Flat timing session
+
+source [file join flow scripts checks.tcl]
+
+# Return an environment setting, or its default when unset or empty
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set build [setting BUILD build]
+set top_dir [setting TOP_DIR [file join $build imlay_frr]]
+set lane_dir [setting LANE_DIR [file join $build frr_lane]]
+set out_dir [setting OUT_DIR [file join $build flat]]
+set corner [setting CORNER SS]
+set mode [setting MODE func]
+# LEVEL lane times the partition alone, which the clock report needs for the wire behind its clock pin.
+set level [setting LEVEL flat]
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set design [expr {$level eq "lane" ? "frr_lane" : "imlay_frr"}]
+set sdc_file [setting SDC [file join constraints $design $mode.sdc]]
+
+proc check_settings {} {
+  global corner mode level
+  if {$corner ni {SS FF}} {
+    error "CORNER must be SS or FF, not $corner"
+  }
+  if {$mode ni {func shift}} {
+    error "MODE must be func or shift, not $mode"
+  }
+  if {$level ni {flat lane}} {
+    error "LEVEL must be flat or lane, not $level"
+  }
+}
+
+proc require_file {path} {
+  if {![file readable $path]} {
+    error "missing $path"
+  }
+  return $path
+}
+
+# Read the cell and memory views of the corner
+# Every threshold flavour is read, so that a netlist with SLVT cells still links.
+proc read_views {} {
+  global corner vt_flavors macro_masters platform_dir
+  set vt_flavors {L R SL}
+  set macro_masters {fakeram7_256x32 fakeram_256x128 fakeregfile_64x64}
+  uplevel #0 [list source [file join flow scripts libraries.tcl]]
+  # Silence the kit's output-port timing groups (STA-1212), as the flow does.
+  suppress_msg 1212
+  foreach file [liberty_files $corner] {
+    read_liberty [require_file $file]
+  }
+  puts "Read the $corner cell and memory views"
+}
+
+# Read both netlists and link the top, so each partition is its netlist and not its timing view
+proc read_netlists {} {
+  global level design top_dir lane_dir lanes
+  read_verilog [require_file [file join $lane_dir 6_final.v]]
+  if {$level eq "flat"} {
+    read_verilog [require_file [file join $top_dir 6_final.v]]
+  }
+  if {![link_design $design]} {
+    error "link_design $design failed"
+  }
+  puts "Linked $design"
+
+  if {$level eq "flat"} {
+    foreach lane $lanes {
+      set cell [get_cells -quiet $lane]
+      if {[llength $cell] != 1} {
+        error "$design has no partition instance $lane"
+      }
+      if {![get_property $cell is_hierarchical]} {
+        error "$lane is linked to a timing view, not to the partition netlist"
+      }
+    }
+  }
+
+  # Physical cells have no timing view, and any other cell without one is a fault
+  set boxes {}
+  foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} {
+      continue
+    }
+    if {[get_property $cell liberty_cell] eq "" && ![regexp {^(TAPCELL|FILLER|DECAP)} [get_property $cell ref_name]]} {
+      lappend boxes [get_full_name $cell]
+    }
+  }
+  if {[llength $boxes] > 0} {
+    error "[llength $boxes] cells have no timing view, e.g. [lindex $boxes 0]"
+  }
+}
+
+# Read the top's wires and each partition copy's own
+proc read_parasitics {} {
+  global level corner top_dir lane_dir lanes
+  if {$level eq "flat"} {
+    read_spef [require_file [file join $top_dir 6_final_$corner.spef]]
+    foreach lane $lanes {
+      read_spef -path $lane [require_file [file join $lane_dir 6_final_$corner.spef]]
+    }
+  } else {
+    read_spef [require_file [file join $lane_dir 6_final_$corner.spef]]
+  }
+  puts "Read the $corner parasitics"
+}
+
+# Stop at a driver that has loads but no extracted wire
+# Unconnected outputs (memory read bits, dummy clock loads) have nothing to annotate.
+proc require_annotated {} {
+  set report [sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]
+      || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "report_parasitic_annotation gave no count"
+  }
+  if {$partial > 0} {
+    error "$partial drivers are partly annotated"
+  }
+  if {$count > 10000} {
+    error "$count drivers have no parasitics"
+  }
+  set missing {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "unannotated driver $name not found"
+    }
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[get_full_name $other] ne $name} {
+        lappend missing $name
+        break
+      }
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "[llength $missing] driven nets have no parasitics, e.g. [lindex $missing 0]"
+  }
+  puts "Every driven net is annotated ($count drivers without a load)"
+}
+
+# Read the mode's constraints on the built tree
+proc read_mode {} {
+  global sdc_file mode
+  set ::clock_tree_built 1
+  read_sdc_strict [require_file $sdc_file]
+  set_propagated_clock [all_clocks]
+  puts "Constraints of $mode with propagated clocks"
+}
+
+proc load_flat {} {
+  global level corner mode out_dir
+  check_settings
+  puts "Loading $level timing at $corner in $mode"
+  file mkdir $out_dir
+  read_views
+  read_netlists
+  read_parasitics
+  read_mode
+  require_annotated
+}
+
+# Run the body, then end with PASS, or with FAIL and the reason that the body returned or raised
+proc run_check {name body} {
+  set code [catch {uplevel 1 $body} result]
+  if {$code == 1 || ($code != 0 && $code != 2) || $result ne ""} {
+    puts "FAIL $name: $result"
+    exit 1
+  }
+  puts "PASS $name"
+  exit 0
+}
