@@ -8,6 +8,11 @@ TOP_RUN := SETTINGS=flow/imlay_frr/settings.tcl BUILD=$(BUILD) LANE_VIEWS=$(LANE
 TOP_OPENROAD := openroad -exit -no_init -threads 4
 TOP_SHARED := $(TOP_OPENROAD) flow/imlay_frr/shared_stage.tcl
 TOP_GUI := env QT_QPA_PLATFORM=offscreen openroad -gui -exit -threads 4
+# Detailed routing takes most of the top's time, so it alone runs on 8 threads.
+TOP_ROUTE_OPENROAD := openroad -exit -no_init -threads 8
+TOP_CORNERS := SS FF
+TOP_MULTI := env "CORNERS=$(TOP_CORNERS)" $(TOP_OPENROAD)
+TOP_SHARED_MULTI := env "CORNERS=$(TOP_CORNERS)" $(TOP_SHARED)
 
 TOP_COMMON := flow/imlay_frr/settings.tcl flow/scripts/stage.sh flow/scripts/libraries.tcl
 TOP_LOAD := $(TOP_COMMON) flow/scripts/load.tcl flow/scripts/checks.tcl
@@ -15,13 +20,15 @@ TOP_SHARED_LOAD := $(TOP_LOAD) flow/imlay_frr/shared_stage.tcl
 TOP_SDC := constraints/imlay_frr/func.sdc constraints/imlay_frr/shift.sdc
 TOP_RTL = $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/common/*.sv))
 TOP_VIEWS = $(LANE_VIEWS)/frr_lane.lef $(LANE_VIEWS)/frr_lane_slow.lib $(LANE_VIEWS)/frr_lane_fast.lib
+TOP_CLOCK := flow/scripts/figures.tcl flow/imlay_frr/clock_taps.tcl \
+  $(LANE_VIEWS)/reports/views_clock_SS.txt $(LANE_VIEWS)/reports/views_clock_FF.txt
 
 # The partition views come from the lane flow, unless LANE_VIEWS names another folder
 ifeq ($(LANE_VIEWS),$(BUILD)/frr_lane)
 TOP_LANE_TARGET := lane-abstract
 endif
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 
 # Synthesis, with each mode's constraints read against the netlist
 top-synth: $(TOP_LANE_TARGET)
@@ -49,11 +56,49 @@ top-floorplan: top-synth
 	@$(TOP_RUN) 2_6_bumps "$(TOP_LOAD) flow/imlay_frr/bumps.tcl flow/imlay_frr/outline.tcl $(TOP_STAMPS)/2_5_grid" \
 	  "power_sources.toml" $(TOP_OPENROAD) flow/imlay_frr/bumps.tcl
 
-# Port buffers, placement, repair, timing at SS, congestion and the picture
+# Port buffers, placement, scan chains, repair, timing at SS, congestion and the picture
 top-place: top-floorplan
 	@$(TOP_RUN) 3_1_global "$(TOP_LOAD) $(TOP_SDC) flow/imlay_frr/global_place.tcl $(TOP_STAMPS)/2_5_grid" \
 	  "3_1_global.odb" $(TOP_OPENROAD) flow/imlay_frr/global_place.tcl
-	@$(TOP_RUN) 3_3_place "$(TOP_LOAD) $(TOP_SDC) flow/imlay_frr/place.tcl $(TOP_STAMPS)/3_1_global" \
+	@$(TOP_RUN) 3_2_scan "$(TOP_LOAD) flow/imlay_frr/scan_stitch.tcl $(TOP_STAMPS)/3_1_global" \
+	  "3_2_scan.odb" $(TOP_OPENROAD) flow/imlay_frr/scan_stitch.tcl
+	@$(TOP_RUN) 3_3_place "$(TOP_LOAD) $(TOP_SDC) flow/imlay_frr/place.tcl $(TOP_STAMPS)/3_2_scan" \
 	  "3_3_place.odb" $(TOP_OPENROAD) flow/imlay_frr/place.tcl
 	@$(TOP_RUN) 3_4_report "$(TOP_LOAD) flow/imlay_frr/report.tcl flow/imlay_frr/outline.tcl $(TOP_STAMPS)/3_3_place" \
 	  "imlay_frr_placed.png" $(TOP_GUI) flow/imlay_frr/report.tcl
+
+# Clock report of one stage at both corners (stage, parasitics, stamp it follows)
+define TOP_CLOCK_REPORT
+	@for corner in $(TOP_CORNERS); do \
+	  CORNER=$$corner CLOCK_SOURCE=$(1) PARASITICS=$(2) $(TOP_RUN) $(1)_clock_$$corner \
+	    "$(TOP_LOAD) $(TOP_SDC) $(TOP_CLOCK) flow/imlay_frr/clock_report.tcl $(TOP_STAMPS)/$(3)" \
+	    "reports/$(1)_clock_$$corner.txt" $(TOP_OPENROAD) flow/imlay_frr/clock_report.tcl || exit 1; \
+	done
+endef
+
+# Trunk, H-tree and tap trees, setup and hold repair at both corners, and the clock report
+top-cts: top-place
+	@$(TOP_RUN) 4_1_cts "$(TOP_LOAD) $(TOP_SDC) $(TOP_CLOCK) flow/imlay_frr/cts.tcl flow/imlay_frr/outline.tcl \
+	  $(TOP_STAMPS)/3_3_place" "4_1_cts.odb" $(TOP_OPENROAD) flow/imlay_frr/cts.tcl
+	@$(TOP_RUN) 4_2_repair "$(TOP_SHARED_LOAD) $(TOP_SDC) flow/scripts/figures.tcl flow/scripts/cts_repair.tcl \
+	  $(TOP_STAMPS)/4_1_cts" "4_cts.odb" env SHARED_STAGE=flow/scripts/cts_repair.tcl $(TOP_SHARED_MULTI)
+	$(call TOP_CLOCK_REPORT,4_cts,placement,4_2_repair)
+
+# Global route with repair, grid and antenna checks, its clock report, then detailed route
+top-route: top-cts
+	@$(TOP_RUN) 5_1_grt "$(TOP_LOAD) $(TOP_SDC) flow/scripts/figures.tcl flow/imlay_frr/global_route.tcl \
+	  $(TOP_STAMPS)/4_2_repair" "5_1_grt.odb" $(TOP_MULTI) flow/imlay_frr/global_route.tcl
+	$(call TOP_CLOCK_REPORT,5_1_grt,global,5_1_grt)
+	@$(TOP_RUN) 5_2_route "$(TOP_LOAD) flow/scripts/route.tcl $(TOP_STAMPS)/5_1_grt" \
+	  "5_2_route.odb" $(TOP_ROUTE_OPENROAD) flow/scripts/route.tcl
+
+# Fill, extraction and hand-off files, the extracted clock report, the merged GDS and the picture
+top-final: top-route
+	@$(TOP_RUN) 6_final "$(TOP_SHARED_LOAD) $(TOP_SDC) flow/scripts/figures.tcl flow/scripts/final.tcl \
+	  $(TOP_STAMPS)/5_2_route" "6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_SS.spef 6_final_TT.spef 6_final_FF.spef" \
+	  env SHARED_STAGE=flow/scripts/final.tcl $(TOP_SHARED_MULTI)
+	$(call TOP_CLOCK_REPORT,6_final,extracted,6_final)
+	@$(TOP_RUN) 6_gds "$(TOP_COMMON) flow/imlay_frr/gds.tcl flow/imlay_frr/merge_gds.py flow/scripts/stream.py \
+	  $(LANE_VIEWS)/6_final.gds $(TOP_STAMPS)/6_final" "6_final.gds" $(TOP_OPENROAD) flow/imlay_frr/gds.tcl
+	@$(TOP_RUN) 6_image "$(TOP_SHARED_LOAD) flow/scripts/final_image.tcl $(TOP_STAMPS)/6_final" \
+	  "imlay_frr_routed.png" env SHARED_STAGE=flow/scripts/final_image.tcl $(TOP_GUI) flow/imlay_frr/shared_stage.tcl

@@ -62,8 +62,10 @@ set_input_delay {*}$apb_outside 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$apb_outside 0 [get_ports {scan_out[36]}]
 # The chains shift no data in this mode, so one core period bounds the wires from the scan inputs.
 set_max_delay $core_period -from [get_ports {scan_in*}]
-# As above, to the scan outputs.
-set_max_delay $core_period -to [get_ports {scan_out*}]
+# As above, to the scan outputs, counted from the launching clock pin. A partition's
+# chain leaves its clock pin about 530 ps after the edge and then crosses up to 340 um
+# to the west edge, which one period on top of the clock latency cannot hold.
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out*}]
 
 # APB
 set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr* apb_wdata*}]

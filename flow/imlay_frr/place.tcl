@@ -1,8 +1,8 @@
-# Top placement stage (reads 3_1_global.odb; writes 3_3_place.odb and reports/place_*.txt)
+# Top placement stage (reads 3_2_scan.odb; writes 3_3_place.odb and reports/place_*.txt)
 
 source [file join flow scripts load.tcl]
 set_thread_count $threads
-load_database 3_1_global
+load_database 3_2_scan
 read_constraints
 require_constrained
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

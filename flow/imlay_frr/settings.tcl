@@ -37,6 +37,14 @@ set fast_logic {frr_counter_adder.sv}
 set scan_enable_port scan_en
 # Reset synchronizer flops keep their asynchronous reset, which no scan flop has.
 set scan_skip {u_core_reset_sync.* core_reset_sync_n_reg u_apb_reset_sync.* apb_reset_sync_n_reg}
+set scan_in_port scan_in
+set scan_out_port scan_out
+# Chains by clock: port, first chain and count. Chains 0 to 31 run through the partitions.
+set scan_chains {clk 32 4 apb_clk 36 1}
+# A chain may not end on a synchronizer's first stage.
+set scan_avoid_last {*_sync.stage1*}
+# Width (um) of the columns that each chain snakes through
+set scan_band 2.16
 
 # Floorplan
 set site_name asap7sc7p5t
@@ -89,7 +97,55 @@ set max_fanout 24
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set port_buffer BUFx4_ASAP7_75t_L
-set setup_margin 0
+# Margins in ps, and in percent for slew and capacitance
+set setup_margin 10
+set hold_margin 10
+set route_hold_margin 12
+# At 20% two long table-write wires came out 6% over the slew limit once extracted.
+set electrical_margin 30
+
+# Routing
+set routing_adjustment 0.25
+
+# Clock tree
+# The platform models clock wires at 51 ohm/um, while the tree is routed on M4 to M7 (M5 has 19).
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R}
+# Longest trunk and H-tree segment (um), and the leaf buffers' height above the partition pins
+set clock_segment 50.0
+set leaf_gap 3.0
+# Tap chains start with a buffer every tap_segment um, grow or shrink by whole buffers
+# and are then trimmed by size, as far as the sinks' slew limit (ps, slow corner) allows.
+set tap_chain_buffer BUFx4f_ASAP7_75t_L
+set tap_segment 20.0
+set tap_trim_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R
+  BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R}
+set tap_slew_limit 45
+# Tap chains lose more of their delay from SS to FF than the partition's own tree
+# (0.57 against 0.62 of it), so the top's registers are set this far (ps) late at SS
+# to split the difference to the partitions' flops between the corners.
+set top_clock_offset 6
+# The counter RAMs are clocked this far (ps) ahead of the top flops' mean,
+# because their inputs need 50 ps of hold.
+set memory_clock_lead 35
+# A RAM clock pin loads 25 fF, so its slew limit (ps, slow corner) stands apart,
+# and each RAM's two pins are driven by a strong buffer at its pin edge.
+set memory_slew_limit 60
+set memory_drive_buffer BUFx12f_ASAP7_75t_L
+
+# Fill
+set fill_cells {}
+foreach flavor $vt_flavors {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavor
+  }
+}
+
+# Stream-out
+# The partition's own layout is merged in afterwards, and the RAMs have none in the kit.
+set gds_allow_empty {fakeregfile.*|fakeram.*|frr_lane}
+set lane_gds [file join $lane_views 6_final.gds]
 
 # Level scripts
 set macro_script flow/imlay_frr/macros.tcl
