@@ -52,6 +52,16 @@ floorplan-check-spoiled: lane-gpl
 ci: vectors-check model-test test function mutants lane-gpl floorplan-check floorplan-check-spoiled early
 	@echo "ci: every step passed"
 
+# The top's bump array, written by its bumps stage, is kept in signoff/ as sign-off's power sources
+TOP_SOURCES := signoff/imlay_frr.bumps.toml
+.PHONY: top-sources sources-check
+top-sources: top-floorplan
+	cp $(BUILD)/imlay_frr/power_sources.toml $(TOP_SOURCES)
+
+sources-check: top-floorplan
+	cmp $(BUILD)/imlay_frr/power_sources.toml $(TOP_SOURCES)
+	@echo "sources-check: $(TOP_SOURCES) matches the bumps stage"
+
 # The project's own checks on the final netlists
 .PHONY: own-checks
 own-checks: scan-shift four-state
@@ -60,6 +70,7 @@ own-checks: scan-shift four-state
 # Each step runs even when an earlier one fails, and the target fails if any did.
 signoff: lane-views top-final
 	@status=0; \
+	$(MAKE) --no-print-directory sources-check || status=1; \
 	signoff run signoff/frr_lane.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/imlay_frr.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

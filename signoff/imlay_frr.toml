@@ -1,4 +1,5 @@
-include = "signoff/imlay_frr.limits.toml"
+# The bump array, written by the bumps stage, gives the power sources
+include = ["signoff/imlay_frr.limits.toml", "signoff/imlay_frr.bumps.toml"]
 design = "designs/imlay_frr.json"
 
 [vars]
