@@ -83,9 +83,13 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
        repair at both corners.
      - ``signoff`` slack items for hold at both corners in ``func`` and
        ``shift``
-     - The lane flow repairs hold at SS and FF. The lane's first whole
-       sign-off run missed hold by 3.5 ps at FF and 0.2 ps at TT on six
-       endpoints, so the item stays open.
+     - Both levels repair hold at SS and FF, with a 12 ps margin at global
+       route. The lane's whole sign-off run passes hold in ``func`` and
+       ``shift`` at SS (+17 ps), TT (+12 ps) and FF (+6 ps) (run record
+       *frr_lane second route and whole sign-off run*). The routed top holds
+       hold at SS (+13 ps) and FF (+4 ps) in its final report, and the
+       first whole top run passed every hold item (record *imlay_frr on the
+       signed-off lane and its first whole sign-off runs*).
    * - R7
      - The kit's ``fakeregfile_64x64`` model is single-port while its LEF and
        Liberty are two-port, and every kit model ORs a write into the old word.
@@ -95,8 +99,9 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
        with a plain overwrite and a defined read-during-write result.
      - Write-over check per wrapper (write 5, then 2, expect 2) on RTL and
        netlist
-     - Passes on RTL in the bench runs ``repair`` and ``counters``. Netlist run
-       pending.
+     - Passes on RTL in the bench runs ``repair`` and ``counters``, and in
+       sign-off's gate-level runs of the whole bench on the lane's synthesized
+       and final netlists, from three random starts and from all ones.
    * - R8
      - The counter RAMs start random and nothing clears them. From all ones, one
        repaired header reads back 0.
@@ -105,7 +110,9 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
        command. A word whose bit is clear reads as zero.
      - Counter reads after reset and after one event, in gate simulation from
        random and all-ones starts
-     - Passes on RTL in the bench run ``counters``. Gate simulation pending.
+     - Passes on RTL in the bench run ``counters``. The top's gate-level runs of
+       the whole bench on its synthesized and final netlists, from three
+       random starts and from all ones, pass in the first whole top run.
    * - R9
      - After a core reset the liveness vector started from a constant. Started
        with every port up, headers to a down port went unrepaired for up to
@@ -122,7 +129,11 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
      - Minor
      - Bumps over the west arm at most 40 um apart.
      - ``signoff`` IR check at the top with the bump array as sources
-     - Bumps are 32.4 um apart on each rail. The IR run is pending.
+     - Bumps are 32.4 um apart on each rail. The top's IR run with the bumps
+       as sources reads 4.36% on VDD and 3.26% on VSS at the counter RAMs in
+       the north-west of the west arm, over the 1.2% share. Fed at every M9
+       strap it still reads 2.87%, so the bump pitch is not the cause: the
+       drop lies in the grid below M9 that reaches the RAMs' M4 pins. Open.
    * - R11
      - The counter RAMs' 624 timed inputs need about 36 ps of hold each at FF,
        about 1,900 buffers, which with scan shift can reach the 10% hold-buffer
@@ -131,9 +142,13 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
      - The counter RAMs are clocked 30 to 40 ps early, as the partitions' SRAMs
        are.
      - The project's hold-buffer area script after hold repair, at each level
-     - The lane clocks its memories 33 to 38 ps early, and its hold buffers
-       are 6.7% of cell area after repair at SS and FF. The top's counter
-       RAMs and the hold-buffer script are pending.
+     - The lane clocks its memories 33.5 to 37.2 ps early (late arrivals at
+       SS), and its hold buffers are 9.18% of cell area. At the top, the
+       counter RAMs lead the top flops by 34 to 37 ps after the tree, but by
+       35 to 50 ps on the extracted wires at SS, since their tap chains are
+       tuned on placement estimates alone. The top's hold buffers are 3.34%
+       of cell area. The lead window is open at the top.
+
    * - R12
      - With port delays counted from the ideal edge, an output register clocked
        595 ps late with a 520 ps output delay needs 1,115 ps of a 911 ps

@@ -14,14 +14,27 @@ frr_lane, scan enable left to repair   placement  -1.455      -3,705     -0.010 
 frr_lane, ripple slot adder            placement  -0.043      \-         \-        \-        \-     \-
 frr_lane-place                         placement  +0.118      0          +0.016    0         \-     2,822
 frr_lane-route                         sign-off   +0.088      0          -0.0035   \-        0      3,846
+frr_lane, memory taps for 22 ps        CTS        \-          \-         \-        \-        \-     \-
+frr_lane-signoff, before the ECO       sign-off   +0.064      0          +0.004    0         0      3,957
+frr_lane-signoff                       sign-off   +0.065      0          +0.006    0         0      3,957
 imlay_frr, stand-in lane               placement  -0.046      -0.680     +0.014    \-        \-     \-
 imlay_frr, placed lane views           placement  -0.025      -0.169     +0.039    0         \-     \-
 imlay_frr, kept boundary registers     placement  -0.065      -1.658     +0.039    \-        \-     \-
 imlay_frr, adders with ABC -D 250      placement  -0.147      -16.42     +0.039    \-        \-     \-
 imlay_frr-place                        placement  +0.052      0          +0.038    0         \-     \-
+imlay_frr-route, after the tree        CTS        +0.015      0          +0.010    \-        \-     3,095
+imlay_frr-route, global route          routing    +0.011      0          +0.011    0         \-     3,133
+imlay_frr-route, routed                extracted  +0.012      0          +0.003    0         0      3,133
+imlay_frr-signoff, first whole run     sign-off   +0.012      0          +0.003    0         0      3,133
+imlay_frr-signoff, after the tree      CTS        +0.014      0          +0.010    \-        \-     3,098
+imlay_frr-signoff, global route        routing    +0.014      0          +0.012    0         \-     3,149
+imlay_frr-signoff, routed              extracted  -0.007      -0.007     +0.004    0         0      3,149
 =====================================  =========  ==========  =========  ========  ========  =====  ==========
 
 Records: *frr_lane placement at 0.941 ns*, *frr_lane
-clock tree, routing and first whole sign-off run* and
-*imlay_frr placement at 0.941 ns*. The sign-off row's
-hold figure is the worst over SS, TT and FF.
+clock tree, routing and first whole sign-off run*, *frr_lane second route and
+whole sign-off run*,
+*imlay_frr placement at 0.941 ns*, *imlay_frr scan chains, clock tree
+and routing* and *imlay_frr on the signed-off lane and its first whole
+sign-off runs*. The sign-off row's hold figure is the worst over SS, TT and FF,
+and those of the top's routing rows over SS and FF.

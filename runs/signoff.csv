@@ -12,3 +12,17 @@ frr_lane,setup_slack_ns,0.064664
 frr_lane,synth_cells,17361
 frr_lane,timed_endpoints,28452
 frr_lane,wire_length_um,221609
+imlay_frr,bench_mheaders_per_s,4184
+imlay_frr,cell_area_um2,3148.99
+imlay_frr,core_area_um2,101546
+imlay_frr,die_area_um2,102952
+imlay_frr,excepted_endpoints,10627
+imlay_frr,exceptions,30
+imlay_frr,hold_slack_ns,0.004079
+imlay_frr,max_delays_ns,8.191
+imlay_frr,period_ns,0.941
+imlay_frr,power_mw,217.758
+imlay_frr,setup_slack_ns,-0.006557
+imlay_frr,synth_cells,14849
+imlay_frr,timed_endpoints,27878
+imlay_frr,wire_length_um,328774

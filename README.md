@@ -8,50 +8,68 @@ level (`imlay_frr`) holds the APB3 register block, the table-write path, the
 port liveness monitor and the repair counters in eight two-port SRAMs. The
 process is ASAP7 and the core clock is 1.0625 GHz (0.941 ns).
 
-![Placed top level](runs/imlay_frr_place.png)
+![Routed top level](runs/imlay_frr_signoff.png)
 
-The picture is the placed top level: the L-shaped outline with the lookup
+The picture is the routed top level: the L-shaped outline with the lookup
 block's notch in the north-east, the four partitions in the south arm and the
 top logic with its counter RAMs in the west arm.
 
 ## Status
 
-The design is not signed off. Both levels are placed at 0.941 ns from the
-full-size RTL, and the lane has been routed to GDS. The table gives each
-target against its measured figure and the run that measured it. Run records
-are in runs/, with one table of all runs beside them.
+The design is not signed off. The lane gives SIGNOFF PASS on every check.
+The top is routed to GDS, and its whole sign-off run is open on the items
+listed below and in signoff/pending. The table gives each target against its
+measured figure and the run that measured it. Run records are in runs/, with
+one table of all runs beside them. Figures marked as estimates rest on the
+memories' typical-only timing views or on the partition's Liberty view.
+The lane's figures come from a build with the flow of commit 1042081 and the
+top's from one with the flow of commit 36a5bc9, which the later commits leave
+unchanged. Neither build was repeated from a clean checkout. CI (`make ci`)
+passed on a clean clone of commit fa4dae6 in 19 minutes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Four-lane throughput | at least 4,180 M headers/s | 4,184 M headers/s | bench `workload`, RTL |
+| Four-lane throughput | at least 4,180 M headers/s | 4,184 M headers/s | bench `workload`, RTL and netlists |
 | Lane latency | at most 14 cycles | 11 cycles | every bench run |
 | Liveness broadcast | at most 4 cycles, equal in all lanes | 3 cycles, equal | every bench run |
-| Bench | every run passes | 11 of 11 | `make test` |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | passes | `signoff --only coverage` |
-| Lane placed setup slack, SS | at least -0.047 ns | +0.118 ns | frr_lane-place |
-| Top placed setup slack, SS | at least -0.047 ns | +0.052 ns (estimate) | imlay_frr-place |
-| Lane routed setup slack, SS | at least 0 | +0.088 ns | frr_lane-route |
-| Lane routed hold slack, SS, TT and FF | at least 0 | -0.0035 ns at FF (6 endpoints) | frr_lane-route |
-| Lane insertion and flop skew | at most 595 ps, 30 ps | 255 ps, 13.7 ps | frr_lane-route |
-| Lane memory clock lead | 30 to 40 ps | 32.7 to 37.6 ps | frr_lane-route |
-| Lane hold buffers, SLVT | under 10% of area, at most 25% of cells | 6.68%, none | frr_lane-route |
-| Lane DRC, LVS | clean | router 0, drc and lvs pass | frr_lane-route |
-| Lane cells | planned 25,000 | 19,578 placed (`USIDS` = 12) | frr_lane-place |
-| Top cells | planned 12,000 | 14,849 synthesized, 20,880 placed | imlay_frr-place |
-| Partition outline | 2:1 at 54% | 82.7 x 165.5 um core, 54% | frr_lane-place |
-| Channels between partitions | at most 12 um | 11.88 um | imlay_frr-place |
+| Bench | every run passes | 11 of 11, on RTL and on the lane's netlists | `make test`, frr_lane-signoff |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 15 of 20, top 27 of 30 (3 survivors listed below) | frr_lane-signoff, `make ci` |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.6% of branches (whole RTL, top bench) | `make ci` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | frr_lane-signoff |
+| Lane setup slack, SS | at least 0 | +0.065 ns | frr_lane-signoff |
+| Lane hold slack, SS, TT and FF | at least 0 | +0.017, +0.012, +0.006 ns | frr_lane-signoff |
+| Lane insertion and flop skew, SS | at most 595 ps, 30 ps | 240 ps, 28 ps | frr_lane-signoff |
+| Lane memory clock lead | 30 to 40 ps | 33.5 to 37.2 ps (late arrivals, SS) | frr_lane-signoff |
+| Lane hold buffers | under 10% of cell area | 9.18% | frr_lane-signoff, `make cell-figures` |
+| SLVT share, both levels | at most 25% of cells | none | `make cell-figures` |
+| Lane static IR drop | at most 0.8% | 0.78% | frr_lane-signoff |
+| Lane DRC, LVS | clean | pass, 0 router violations | frr_lane-signoff |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack on one scan-output bound, and electrical only on a pending row it no longer needed (removed); ir and clocks open, 25 checks pass | imlay_frr-signoff |
+| Top setup slack, SS | at least 0 | every register path met; -0.0066 ns on the functional-mode bound of one scan output (`scan_out[30]`) | imlay_frr-signoff |
+| Top hold slack, SS and FF | at least 0 | every hold item passes; +0.013 ns at SS and +0.004 ns at FF in the flow's final report | imlay_frr-signoff |
+| Flat setup slack, SS, func and shift | at least 0 | +34.8 ps func, +164.9 ps shift | `make flat-timing` |
+| Flat hold slack, SS and FF | at least 0 | +11.8 ps SS, +1.7 ps FF (func); +22.3, +6.5 ps (shift) | `make flat-timing` |
+| Insertion across both levels, SS | at most 595 ps | 576.9 ps at SS (latest late arrival) | `make clock-report` |
+| Skew across both levels | at most 100 ps | 89.1 ps at SS | `make clock-report` |
+| Partition latency, assumed against extracted | within 15 ps | +3.2 to +5.1 ps at SS | `make clock-report` |
+| Counter RAM clock lead | 30 to 40 ps | 35.3 to 49.8 ps at SS on extracted wires (open) | imlay_frr-signoff |
+| Top hold buffers | under 10% of cell area | 3.34% | `make cell-figures` |
+| Top static IR drop | at most 1.2% | 4.36% on VDD, 3.26% on VSS, at the counter RAMs (first whole run) | imlay_frr-signoff |
+| Scan shift, every chain | passes | every chain: the lane's 8, and the top's 37 through the routed partitions | `make scan-shift` |
+| Four-state simulation | no unknown control output after reset | passes on RTL and on the synthesized netlists | `make four-state` |
+| Lane cells | planned 25,000 | 25,308 placed (`USIDS` = 12) | frr_lane-signoff |
+| Top cells | planned 12,000 | 14,861 synthesized, 23,207 after routing | imlay_frr-signoff |
+| Partition outline | 2:1 at 54% | 84.8 x 167.4 um die, 62.9% with the memories | frr_lane-signoff |
+| Channels between partitions | at most 12 um | 11.934 um | imlay_frr-signoff |
 
-The top's slack is marked as an estimate because the partitions are timed by
-views of the placed lane, whose clock is still ideal, and the counter RAMs
-have a typical view only. The placement figures of both levels were
-reproduced from a clean checkout of commit d033d96 (lane +0.118 ns, top
-+0.052 ns); the lane's routed figures come from its run record.
+### RTL freeze
 
-`USIDS` is set to 12, the largest accepted value, and the partition still has
-about 20,000 placed cells, not the 25,000 planned. The corrected planned size
-is therefore 20,000 placed cells per partition (about 24,000 after the clock
-tree and repair) and 15,000 synthesized cells at the top.
+The RTL is frozen. Its files have not changed since commit 053bb70, and the
+routed runs of both levels called for no change to them: the one register
+mismatch that sign-off's `rtl` check found came from synthesis widening an
+array, which synthesis now maps one register per entry. Coverage runs in CI
+(`make ci`, 90% of lines and branches). A later RTL change needs a reason from
+a report, a review finding or a failing test.
 
 ### Closed
 
@@ -59,21 +77,43 @@ tree and repair) and 15,000 synthesized cells at the top.
 - The whole RTL in rtl/, the Python reference model in model/ and the
   self-checking testbench in tb/, with vectors generated into tests/cases/.
 - Constraints by mode (`func`, `shift`) for both levels in constraints/.
-- The flow for both levels through placement, with scan swap and (in the
-  lane) chains stitched by location, and the lane through clock tree,
-  routing and GDS, with a first whole `signoff run` of the lane.
+- The lane from RTL to GDS, with scan, its clock tree, a routed ECO stage and
+  its views for the top, and its whole sign-off run (SIGNOFF PASS).
+- The top from RTL to GDS: its own scan chains per clock domain, the trunk and
+  H-tree to the four partition clock pins with tap trees for its own
+  registers and counter RAMs, routing on M2 to M7 and the GDS merged with the
+  routed lane.
+- The project's own checks: scan shift through every chain, the four-state
+  simulation, flat timing, the clock report and the cell figures, each with
+  a spoiled input that it fails.
 
 ### Open
 
-- Sign-off of both levels. The lane's whole run failed on its final netlist,
-  which Yosys cannot read (a scan-enable buffer named like its net), on a few
-  ps of hold at FF and TT and on one slew; these and the top stand in
-  signoff/pending.
-- The top's own scan chains are not stitched yet.
-- The top's clock tree, routing and GDS, flat timing across both levels, the
-  clock report, the IR analysis and the project's own sign-off scripts
-  (hold-buffer area, SLVT share, scan shift and four-state simulation).
-- The RTL is not frozen.
+- The top's whole sign-off run is open (record *imlay_frr on the signed-off
+  lane and its first whole sign-off runs*; rows in signoff/pending):
+  - slack: -0.0066 ns at SS on the functional-mode bound of `scan_out[30]`,
+    from lane 3's chain across the south arm.
+  - ir: see below.
+  - clocks: clock-pin slew 64.9 ps at TT, against 60, on 2 counter registers
+    of lane 3.
+  Every other check passes, drc, lvs, gate-level runs, equivalence and
+  levels among them.
+- Static IR drop at the top: 4.4% on VDD at the counter RAMs in the west arm,
+  against 1.2%. Feeding every M9 strap still gives 2.9%, so the bump pitch
+  of review item R10 is not the cause. The grid below M9 that reaches the
+  RAMs' M4 supply pins needs denser straps.
+- The counter RAMs' clock lead is 35 to 50 ps on the extracted wires at SS,
+  over the 40 ps of review item R11, and the top's registers arrive 14 to 21
+  ps after the partitions' flops at SS, over the plan's 15 ps between top and
+  partitions at global route. The tap chains are tuned on placement
+  estimates alone and need a trim on routed parasitics.
+- Three mutants survive at the top and need better tests: two carry
+  propagate bits of the counter adders (bits 163 and 423 of the prefix tree)
+  and the empty lane mask of a table-write command.
+- The lane's IR drop (0.78%) and the top's flat hold at FF (+1.7 ps) leave
+  little margin.
+- The top's scan stitch and global-route stages repeat parts of the generic
+  stages in flow/scripts and should share them.
 
 ## Using the repository
 
@@ -88,17 +128,19 @@ The test command, which CI runs, is:
 
 It checks that the generated vectors match their generator, runs the model's
 self-test, the testbench (`make test`, which ends with a line 'N passed, M
-failed'), `signoff run --only lock,design,bench` on both levels and mutants at
-the top, the lane flow through global placement with the floorplan and scan
-check (and that check failing on a spoiled database), and `signoff run
---early` on the placed lane and the synthesized top.
+failed'), `signoff run --only lock,design,bench` on both levels with coverage
+and mutants at the top, the lane flow through global placement with the
+floorplan and scan check (and that check failing on a spoiled database), and
+`signoff run --early` on the placed lane and the synthesized top.
 
 | Target | What it does |
 |---|---|
 | `make test` | Builds the bench with Verilator and runs every run of designs/imlay_frr.json |
 | `make vectors` | Regenerates tests/cases from the reference model |
-| `make lane-place`, `make lane-abstract` | Lane flow through placement, and its views for the top |
-| `make lane-final`, `make lane-views` | Lane clock tree, routing, GDS and views from the routed lane |
-| `make top-place` | Top flow through placement |
+| `make lane-final`, `make lane-views` | Lane flow to GDS, and its views for the top, one corner a session |
+| `make top-final` | Top flow to GDS, with the lane built first |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then `make own-checks` |
+| `make own-checks` | Scan shift, four-state simulation, flat timing, clock report and cell figures |
+| `make top-sources` | Copies the top's bump array into signoff/imlay_frr.bumps.toml, the sign-off power sources |
 
 build/ holds every result and is not part of the repository.
