@@ -162,7 +162,11 @@ For a table-write command, the engine sends one ``tw_valid`` cycle with the
 target, address and data to every lane in the mask. Each selected lane answers
 with a one-cycle ``tw_done`` when it has written its table, and the engine
 acknowledges the command when every selected lane has answered. A mask of 0
-finishes at once.
+sends no ``tw_valid`` and writes no lane. The engine raises the acknowledge
+on the second ``clk`` edge after it captures such a command, as it does for a
+counter clear. The command therefore finishes without a bubble in any lane,
+and it takes exactly as long as a counter clear started at the same ``clk``
+phase.
 
 Every lane table is a single-port SRAM. A lane holds the write pending until a
 cycle in which the target table's read stage (stage 1, 4 or 6) holds no
@@ -254,9 +258,10 @@ top's boundary registers for each lane sit on that lane's H-tree leaf, so the
 paths across the boundary share most of their clock path.
 
 Inside a partition the SRAM clock pins are clocked 30 to 40 ps before the
-flops, because the SRAM inputs need 50 ps of hold and the read path gains the
-time. The top's counter RAMs are clocked early in the same way. ``apb_clk``
-has its own small tree in the west arm.
+flops at SS, because the SRAM inputs need 50 ps of hold and the read path gains
+the time. The lead shrinks with every other delay at FF. The top's counter RAMs
+are clocked early in the same way. ``apb_clk`` has its own small tree in the
+west arm.
 
 ==================================================  ============
 Budget                                              Limit
@@ -542,6 +547,9 @@ The last column is the period of 941 ps less the 30 ps setup uncertainty and
 the maximum delay. It holds only the edge register's clock to output or setup
 and the wire to the pin, because every port is registered at the partition
 edge. The scan ports are timed in ``shift`` against the scan budget above.
+The *Partition budget report* gives, for each placed copy and port group, the
+delay that the top takes on its side of the pins against these budgets in both
+modes.
 
 Size parameter
 --------------
@@ -559,6 +567,12 @@ The corrected planned size is therefore 20,000 placed cells for each
 partition, about 24,000 after the clock tree and repair, and 15,000
 synthesized cells at the top, whose per-lane boundary registers and counter
 adders mapped for delay add to the first estimate.
+
+The sign-off limits give a ceiling of planned cells, 50,000 for ``frr_lane``
+and 24,000 for ``imlay_frr``. A ceiling is twice the plan's estimate, because
+synthesis settings alone move the cell count by half. Sign-off's size check
+judges the design against the ceiling, and the measured counts are
+given against the planned cells above.
 
 Verification
 ------------

@@ -176,6 +176,32 @@ def process(tables, header, group, length, live_vector):
     return Decision(tables, header, group, length).result(live_vector)
 
 
+# Commands
+TABLE_WRITE = 1
+COUNTER_READ = 2
+COUNTER_CLEAR = 3
+
+
+def table_write_command(lanes, lane_mask, target, address, data):
+    """Write the tables of every lane in the mask; returns the lanes the engine waits for"""
+    waited = []
+    for lane, tables in enumerate(lanes):
+        if (lane_mask >> lane) & 1:
+            tables.write(target, address, data)
+            waited.append(lane)
+    return waited
+
+
+def waits_for_lanes(opcode, lane_mask):
+    """A counter clear, and a table write with a mask of 0, wait for no lane.
+
+    The engine acknowledges both on the second clk edge after it captures them.
+    """
+    if opcode == TABLE_WRITE:
+        return lane_mask & 0xF != 0
+    return opcode == COUNTER_READ
+
+
 class RepairCounters:
     def __init__(self):
         self.packets = [[0] * PORTS for _ in range(LANES)]

@@ -151,6 +151,22 @@ def test_counters():
     check("other lane kept", counters.read(1, 0), (1, 1))
 
 
+def test_commands():
+    lanes = [frr.LaneTables() for _ in range(frr.LANES)]
+    waited = frr.table_write_command(lanes, 0b0101, frr.GROUP, 0x11, (3 << 10) | 100)
+    check("table write to lanes 0 and 2", waited, [0, 2])
+    check("lanes written", [tables.group[0x11] for tables in lanes], [(3 << 10) | 100, 0, (3 << 10) | 100, 0])
+
+    # A mask of 0 writes nothing and is acknowledged as a counter clear is
+    before = [tables.copy() for tables in lanes]
+    waited = frr.table_write_command(lanes, 0, frr.MEMBER, 0x11, 1)
+    check("table write to no lane", waited, [])
+    check("no lane changed", [tables.member[0x11] for tables in lanes], [tables.member[0x11] for tables in before])
+    check("mask 0 waits for no lane", frr.waits_for_lanes(frr.TABLE_WRITE, 0), False)
+    check("counter clear waits for no lane", frr.waits_for_lanes(frr.COUNTER_CLEAR, 0xF), False)
+    check("table write waits for its lanes", frr.waits_for_lanes(frr.TABLE_WRITE, 0b1000), True)
+
+
 def run_monitor(changes, edges, reset_until=3):
     """Returns the edges at which the live vector changed, with its new value."""
     monitor = frr.LivenessMonitor()
@@ -206,6 +222,7 @@ def main():
     test_slot()
     test_tables_and_result(arguments.inject)
     test_counters()
+    test_commands()
     test_monitor()
 
     if failures:

@@ -51,7 +51,10 @@ C_SWEEP = 42             # row 64 * lane + port
 L_LIVE_STATUS = 43
 L_LIVE_FLIPS = 44
 L_LIVE_CAPTURES = 45
-SECTIONS = 46
+H_FLIP = 46              # tag = stages of the chain
+T_FLIP = 47
+T_EMPTY = 48
+SECTIONS = 49
 
 # Families of headers whose expectation moves with a table rewrite
 FAMILY_NONE = 0
@@ -60,6 +63,7 @@ FAMILY_R7M = 2
 FAMILY_R7G = 3
 FAMILY_R7L = 4
 FAMILY_X = 5
+FAMILY_FLIP = 6
 
 # Ports with a fixed role
 PROBE_PORTS = [33, 46, 1, 19, 50]
@@ -89,6 +93,7 @@ GROUP_FILL = 0x33
 GROUP_DROP = 0x34
 GROUP_CARRY = 0x35
 GROUP_X = 0x24
+GROUP_FLIP = 0x26
 GROUP_SWEEP = 0x40
 
 # Groups of the workload's slot mix: (base, count), every count bit both set and clear.
@@ -132,6 +137,9 @@ STATUS_CHANGES = [
 ]
 TRAFFIC_PHASE = 100
 WORK_EDGES = 10600
+
+# Group word rewritten back and forth: stage 0, a held write and one per bubble offset
+FLIP_STAGES = 14
 
 # Counter sweep: slots 240 to 367 give every port twice, once without and once with SRH
 SWEEP_SLOT = 240
@@ -630,6 +638,46 @@ def directed(builder, base, words):
     builder.section(H_X_NEW2, builder.chain(second, 8, tables, FAMILY_X), 8)
 
 
+def flip_writes(builder, base):
+    """Group word rewritten back and forth, and a table write with an empty lane mask.
+
+    Group FLIP points at slot 212 or 215, which differ in port and next hop.
+    Stage 0 is the first word, and every later stage writes the other one.
+    """
+    rng = random.Random(SEED + 2)
+    words = [group_word(212, 1), group_word(215, 1)]
+    start = len(builder.tables)
+    for word in words:
+        builder.write(base.copy(), frr.GROUP, GROUP_FLIP, word)
+    builder.section(T_FLIP, start, len(words))
+
+    tables = base.copy()
+    tables.write(frr.GROUP, GROUP_FLIP, words[0])
+    first = len(builder.headers)
+    for _ in range(4):
+        header, length = builder.random_header(rng=rng)
+        builder.add_header(tables, header, GROUP_FLIP, length, FAMILY_FLIP)
+    if tables.slot(212).next_hop == tables.slot(215).next_hop:
+        raise ValueError("the two flip slots give the same next hop")
+    stage = first
+    for number in range(1, FLIP_STAGES):
+        tables = tables.copy()
+        tables.write(frr.GROUP, GROUP_FLIP, words[number % 2])
+        stage = builder.chain(stage, 4, tables, FAMILY_FLIP)
+    builder.section(H_FLIP, first, 4, tag=FLIP_STAGES)
+
+    # A write with a mask of 0 must leave every lane as it was
+    lanes = [base.copy() for _ in range(frr.LANES)]
+    data = group_word(100, 3)
+    if frr.table_write_command(lanes, 0, frr.GROUP, 0x11, data):
+        raise ValueError("a table write with a mask of 0 waits for a lane")
+    if any(lane.group != base.group for lane in lanes):
+        raise ValueError("a table write with a mask of 0 changed a lane")
+    start = len(builder.tables)
+    builder.tables.append((frr.GROUP, 0x11, data))
+    builder.section(T_EMPTY, start, 1)
+
+
 def live_schedule(builder):
     """Port status changes of the workload and the monitor flips they must give.
 
@@ -920,6 +968,7 @@ def main():
     counter_sequences(builder, tables)
     counter_sweep(builder, tables)
     liveness_run(builder)
+    flip_writes(builder, tables)
 
     missing = [number for number, entry in enumerate(builder.sections) if entry is None]
     if missing:

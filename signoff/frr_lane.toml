@@ -61,3 +61,10 @@ model = ["rtl/sim/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/sim/fakeram_256x128.v"]
+
+# Lane bench for the table-write port; the memory models come from the [[macro]] entries above
+[[extra_bench]]
+top = "frr_lane_tb"
+files = ["tb/frr_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=pending +gap=9", "+test=pending +gap=1"]
