@@ -28,7 +28,7 @@ ifeq ($(LANE_VIEWS),$(BUILD)/frr_lane)
 TOP_LANE_TARGET := lane-abstract
 endif
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final
 
 # Synthesis, with each mode's constraints read against the netlist
 top-synth: $(TOP_LANE_TARGET)
@@ -86,17 +86,23 @@ top-cts: top-place
 
 # Global route with repair, grid and antenna checks, its clock report, then detailed route
 top-route: top-cts
-	@$(TOP_RUN) 5_1_grt "$(TOP_LOAD) $(TOP_SDC) flow/scripts/figures.tcl flow/imlay_frr/global_route.tcl \
+	@$(TOP_RUN) 5_1_grt "$(TOP_LOAD) $(TOP_SDC) $(TOP_CLOCK) flow/imlay_frr/global_route.tcl flow/imlay_frr/tap_sizing.tcl \
 	  $(TOP_STAMPS)/4_2_repair" "5_1_grt.odb" $(TOP_MULTI) flow/imlay_frr/global_route.tcl
 	$(call TOP_CLOCK_REPORT,5_1_grt,global,5_1_grt)
 	@$(TOP_RUN) 5_2_route "$(TOP_LOAD) flow/scripts/route.tcl $(TOP_STAMPS)/5_1_grt" \
 	  "5_2_route.odb" $(TOP_ROUTE_OPENROAD) flow/scripts/route.tcl
 
+# Setup, hold, slew and capacitance repair on the extracted wires, routed again on 8 threads
+# The margins (ps) are the ECO's ECO_SETUP and ECO_HOLD.
+top-eco: top-route
+	@$(TOP_RUN) 5_3_eco "$(TOP_LOAD) $(TOP_SDC) flow/scripts/figures.tcl flow/scripts/eco.tcl $(TOP_STAMPS)/5_2_route" \
+	  "5_3_eco.odb" env "CORNERS=$(TOP_CORNERS)" ECO_SETUP=5 ECO_HOLD=5 $(TOP_ROUTE_OPENROAD) flow/scripts/eco.tcl
+
 # Fill, extraction and hand-off files, the extracted clock report, the merged GDS and the picture
-top-final: top-route
+top-final: top-eco
 	@$(TOP_RUN) 6_final "$(TOP_SHARED_LOAD) $(TOP_SDC) flow/scripts/figures.tcl flow/scripts/final.tcl \
-	  $(TOP_STAMPS)/5_2_route" "6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_SS.spef 6_final_TT.spef 6_final_FF.spef" \
-	  env SHARED_STAGE=flow/scripts/final.tcl $(TOP_SHARED_MULTI)
+	  $(TOP_STAMPS)/5_3_eco" "6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_SS.spef 6_final_TT.spef 6_final_FF.spef" \
+	  env SHARED_STAGE=flow/scripts/final.tcl FINAL_SOURCE=5_3_eco $(TOP_SHARED_MULTI)
 	$(call TOP_CLOCK_REPORT,6_final,extracted,6_final)
 	@$(TOP_RUN) 6_gds "$(TOP_COMMON) flow/imlay_frr/gds.tcl flow/imlay_frr/merge_gds.py flow/scripts/stream.py \
 	  $(LANE_VIEWS)/6_final.gds $(TOP_STAMPS)/6_final" "6_final.gds" $(TOP_OPENROAD) flow/imlay_frr/gds.tcl

@@ -208,6 +208,20 @@ proc shorten_tap {group} {
   refresh_nets [list $input]
 }
 
+# Return the worst slew (ps) at the inputs that a group's chain drives
+# A chain shortened by whole buffers can leave one buffer driving a long wire.
+proc chain_slew {group} {
+  set slew 0.0
+  foreach inst [tap_chain $group] {
+    foreach iterm [[output_net $inst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max_rise])}]
+      }
+    }
+  }
+  return $slew
+}
+
 # Bring a group's mean sink arrival (ps) to the target
 # Whole buffers are added or removed at the chain's head first, then each chain
 # buffer takes the size from tap_trim_buffers that comes nearest, as long as the
@@ -228,7 +242,7 @@ proc tune_tap {group target slew_limit {fixed_tail 0}} {
     } elseif {[llength [tap_chain $group]] > 1} {
       shorten_tap $group
       set trial [lindex [sink_figures $tap] 0]
-      if {abs($target - $trial) >= abs($error)} {
+      if {abs($target - $trial) >= abs($error) || [chain_slew $group] > $slew_limit} {
         lengthen_tap $group $tap_chain_buffer
         break
       }
@@ -252,6 +266,7 @@ proc tune_tap {group target slew_limit {fixed_tail 0}} {
         $inst swapMaster $master
         refresh_nets $nets
         lassign [sink_figures $tap] trial - - slew
+        set slew [expr {max($slew, [chain_slew $group])}]
         if {$slew <= $slew_limit && abs($target - $trial) < $best_error} {
           set best_error [expr {abs($target - $trial)}]
           set best_master $master

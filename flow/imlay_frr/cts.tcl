@@ -159,9 +159,11 @@ foreach {group kind} $tap_groups {
 }
 
 # Build the trees below the taps
-# Listing the tap and gated nets keeps the trunk and H-tree as they are.
+# Listing the tap and gated nets keeps the trunk and H-tree as they are. With the
+# default cluster size a leaf net along the north channel spanned 78 um and broke
+# the clock slew limit once extracted, so clusters are kept smaller.
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable
+  -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter
 set_propagated_clock [all_clocks]
 global_connect
 detailed_placement
@@ -171,12 +173,16 @@ estimate_parasitics -placement
 # The top and lane groups take a partition pin's arrival plus the partition's own
 # latency and the offset, the RAMs the top's arrival less their lead, and the APB
 # groups the latest among them.
-# The APB target is set once, from the groups' one-buffer taps.
+# The APB target is set once, from the groups' one-buffer taps. The core groups
+# aim early by tap_route_bias, because on the global route's wires every chain
+# came out 9 to 20 ps later than on placement estimates, and the sizing there
+# can slow a chain more easily than speed it up.
+set tap_route_bias 10
 proc tune_groups {} {
-  global tap_groups lane_pins memory_clock_lead apb_target tap_slew_limit memory_slew_limit top_clock_offset
+  global tap_groups lane_pins memory_clock_lead apb_target tap_slew_limit memory_slew_limit top_clock_offset tap_route_bias
   lassign [lane_latency SS] latency
   set pins [lmap lane {0 1 2 3} {clock_arrival [sta_pin [dict get $lane_pins $lane]]}]
-  set top_target [expr {[tcl::mathop::+ {*}$pins] / 4 + $latency + $top_clock_offset}]
+  set top_target [expr {[tcl::mathop::+ {*}$pins] / 4 + $latency + $top_clock_offset - $tap_route_bias}]
   if {![info exists apb_target]} {
     set apb_target 0.0
     foreach {group kind} $tap_groups {
@@ -191,7 +197,7 @@ proc tune_groups {} {
     switch $kind {
       top {set target $top_target}
       ram {set target [expr {$top_target - $memory_clock_lead}]}
-      lane {set target [expr {[lindex $pins [string index $group 4]] + $latency + $top_clock_offset}]}
+      lane {set target [expr {[lindex $pins [string index $group 4]] + $latency + $top_clock_offset - $tap_route_bias}]}
       apb {set target $apb_target}
     }
     tune_tap $group $target [expr {$kind eq "ram" ? $memory_slew_limit : $tap_slew_limit}] [expr {$kind eq "ram"}]

@@ -36,6 +36,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports grt_congestion_repaired.rpt]
 check_placement -verbose
 
+# Size the tap chains on the routes that detailed routing follows
+# Repair does not follow, since it failed on the parasitics that sizing reads
+# (EST-0104). The routed ECO repairs hold on the extracted wires instead.
+global_route -start_incremental
+source flow/imlay_frr/tap_sizing.tcl
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
 # Check antennas, and repair any
 # The ASAP7 technology LEF has no antenna rules, so the check finds nothing there.
 set antenna_nets [check_antennas -report_file [file join $reports grt_antennas.txt]]

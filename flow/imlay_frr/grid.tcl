@@ -42,12 +42,24 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the partitions' M6 supply pins to the M7 straps
+# Join the partitions' M6 supply pins to M7 straps at twice the core's density
+# Each partition draws about 55 mA, and the core's M7 straps alone left it 1.3% of drop.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 5.3
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8}
 
-# Reach the counter RAMs' M4 supply pins from the M5 straps
+# Give the counter RAMs a dense grid of their own from M5 to M8
+# Each RAM draws about 10 mA through its M4 pins, five times the plan's figure,
+# and the core's M5 to M7 straps left 4.4% of drop there. Wide M5 straps at the
+# pins' own pitch and M6 and M7 straps every 2.16 um carry it to the mesh.
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid rams -layer M5 -width 0.504 -spacing 0.264 -pitch 1.536 -offset 0.3
+add_pdn_stripe -grid rams -layer M6 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.4
+add_pdn_stripe -grid rams -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
+add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid rams -layers {M7 M8}

@@ -79,15 +79,16 @@ set west_layer M4
 set west_tracks 3
 
 # Power grid
-# Each rail has a 1.6 um M8 and M9 strap every 10.8 um.
+# Each rail has a 1.6 um M8 and M9 strap every 5.4 um. At 10.8 um the mesh
+# alone gave about 1.9% of drop at the counter RAMs, which draw about 10 mA each.
 set mesh_width 1.6
-set mesh_pitch 10.8
+set mesh_pitch 5.4
 
 # Bumps
-# The counter RAMs put about 1.9 W/mm2 into the west arm, and the partitions are
-# at least as dense, so one step serves the whole L.
+# A bump every 6 straps is a 32.4 um step per rail, within the 40 um that the
+# west arm's density asks for. A finer step would make the VDD and VSS pads touch.
 set bump_pitch_max 40.0
-set bump_straps 3
+set bump_straps 6
 set bump_pad 16.0
 
 # Placement
@@ -118,6 +119,8 @@ set leaf_gap 3.0
 # Tap chains start with a buffer every tap_segment um, grow or shrink by whole buffers
 # and are then trimmed by size, as far as the sinks' slew limit (ps, slow corner) allows.
 set tap_chain_buffer BUFx4f_ASAP7_75t_L
+# Largest span (um) of the sinks on one leaf net
+set clock_cluster_diameter 30
 set tap_segment 20.0
 set tap_trim_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R
   BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R}

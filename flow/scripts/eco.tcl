@@ -1,4 +1,4 @@
-# Routed ECO stage (env CORNERS; reads 5_2_route.odb; writes 5_3_eco.odb and reports/eco_*)
+# Routed ECO stage (env CORNERS, optional ECO_SETUP and ECO_HOLD; reads 5_2_route.odb; writes 5_3_eco.odb and reports/eco_*)
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] figures.tcl]
@@ -43,6 +43,17 @@ set eco_electrical_margin 10
 global_route -start_incremental
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 
+# Repair setup and hold on the extracted wires where the level asks for it (margins in ps)
+# Long wires across the top came out a few ps slower once extracted than their
+# global route's estimate.
+if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) ne ""} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP) -verbose
+}
+if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) ne ""} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD) -verbose
+}
+report_corner_slack $summary "after repair on the extracted wires"
+
 # Collect the cells that repair added or resized
 set changed {}
 foreach inst [$block getInsts] {
@@ -52,6 +63,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "The ECO added or resized [llength $changed] cells"
+
+# Keep the routed database as it is when nothing changed
+if {[llength $changed] == 0} {
+  global_route -end_incremental
+  file delete $eco_spef
+  save_database 5_3_eco
+  return
+}
 
 # Legalize the changed cells alone
 # Every other cell is locked, so only new and resized cells move.
