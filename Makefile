@@ -11,6 +11,7 @@ all: test
 include tb/bench.mk
 include flow/lane.mk
 include flow/top.mk
+include flow/handoff.mk
 include tb/checks.mk
 include scripts/checks.mk
 

@@ -2,37 +2,66 @@
 
 FIGURES_TOP_DIR = $(or $(TOP_DIR),$(BUILD)/imlay_frr)
 FIGURES_LANE_DIR = $(or $(LANE_DIR),$(BUILD)/frr_lane)
-FLAT_OUT := $(BUILD)/flat
-FIGURES_SPOILED := $(BUILD)/checks/figures_spoiled
+# Reports and spoiled copies go below CHECKS_OUT, so a build that is only read can stay untouched.
+CHECKS_OUT ?= $(BUILD)
+FLAT_OUT = $(CHECKS_OUT)/flat
+BUDGET_OUT = $(CHECKS_OUT)/budgets
+FIGURES_SPOILED = $(CHECKS_OUT)/checks/figures_spoiled
+IR_TOP_SIGNOFF ?= $(BUILD)/signoff/imlay_frr
+IR_LANE_SIGNOFF ?= $(BUILD)/signoff/frr_lane
 CHECK_ENV = BUILD=$(BUILD) TOP_DIR=$(FIGURES_TOP_DIR) LANE_DIR=$(FIGURES_LANE_DIR)
 CHECK_STA := sta -no_init -no_splash -threads 2 -exit
 CHECK_ODB := openroad -python -exit
 
-.PHONY: own-checks flat-timing clock-report cell-figures
-.PHONY: flat-timing-spoiled clock-report-spoiled cell-figures-spoiled
+# Run a list of MODE:CORNER runs of one script two at a time, logging each, and fail if any failed
+# $(1) script, $(2) out folder, $(3) runs
+define run_pairs
+failed=0; \
+set -- $(3); \
+while [ $$# -gt 0 ]; do \
+  pids=""; \
+  for run in $$1 $$2; do \
+    mode=$${run%%:*}; corner=$${run##*:}; \
+    echo "$(notdir $(1)): $$mode at $$corner, log $(2)/$(basename $(notdir $(1)))_$${mode}_$$corner.log"; \
+    env $(CHECK_ENV) OUT_DIR=$(2) CORNER=$$corner MODE=$$mode $(CHECK_STA) $(1) \
+      > $(2)/$(basename $(notdir $(1)))_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+  done; \
+  for pid in $$pids; do wait $$pid || failed=1; done; \
+  shift 2; \
+done; \
+grep -h '^PASS\|^FAIL' $(addprefix $(2)/$(basename $(notdir $(1)))_,$(addsuffix .log,$(subst :,_,$(3))))
+endef
 
-own-checks: flat-timing clock-report cell-figures
+.PHONY: own-checks flat-timing clock-report cell-figures budget-report ir-levels
+.PHONY: flat-timing-spoiled clock-report-spoiled cell-figures-spoiled budget-report-spoiled ir-levels-spoiled
 
-# Flat timing in both modes, at SS and FF
+own-checks: flat-timing clock-report cell-figures budget-report ir-levels
+
+# Flat timing in both modes, setup at SS and hold at SS and FF, and its document
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
-	@failed=0; \
-	for corner in SS FF; do \
-	  for mode in func shift; do \
-	    env $(CHECK_ENV) OUT_DIR=$(FLAT_OUT) CORNER=$$corner MODE=$$mode \
-	      $(CHECK_STA) scripts/flat_timing.tcl || failed=1; \
-	  done; \
-	done; \
+	@$(call run_pairs,scripts/flat_timing.tcl,$(FLAT_OUT),func:SS shift:SS func:FF shift:FF); \
+	env $(CHECK_ENV) OUT_DIR=$(FLAT_OUT) STEP=document $(CHECK_STA) scripts/flat_timing.tcl || failed=1; \
 	exit $$failed
 
-# Insertion, skew and partition latency at SS and FF
+# Insertion, skew, partition latency and counter RAM lead at SS and FF, and its document
 clock-report:
 	@mkdir -p $(FLAT_OUT)
-	@failed=0; \
-	for corner in SS FF; do \
-	  env $(CHECK_ENV) OUT_DIR=$(FLAT_OUT) CORNER=$$corner $(CHECK_STA) scripts/clock_report.tcl || failed=1; \
-	done; \
+	@$(call run_pairs,scripts/clock_report.tcl,$(FLAT_OUT),func:SS func:FF); \
+	env $(CHECK_ENV) OUT_DIR=$(FLAT_OUT) STEP=document $(CHECK_STA) scripts/clock_report.tcl || failed=1; \
 	exit $$failed
+
+# Each partition copy's context against the partition's budgets, setup at SS and hold at FF
+budget-report:
+	@mkdir -p $(BUDGET_OUT)
+	@$(call run_pairs,scripts/budget_report.tcl,$(BUDGET_OUT),func:SS shift:SS func:FF shift:FF); \
+	env $(CHECK_ENV) OUT_DIR=$(BUDGET_OUT) STEP=document $(CHECK_STA) scripts/budget_report.tcl || failed=1; \
+	exit $$failed
+
+# The top's drop at each partition's supply pins and the partition's own, from both levels' sign-off runs
+ir-levels:
+	@mkdir -p $(CHECKS_OUT)/checks
+	TOP_SIGNOFF=$(IR_TOP_SIGNOFF) LANE_SIGNOFF=$(IR_LANE_SIGNOFF) OUT_DIR=$(CHECKS_OUT)/checks python3 scripts/ir_levels.py
 
 # Hold buffers, SLVT share and utilization of both levels
 cell-figures:
@@ -79,4 +108,36 @@ cell-figures-spoiled:
 	  echo "cell-figures-spoiled: the spoiled lane failed as it must"; \
 	else \
 	  grep '^FAIL' $(FIGURES_SPOILED)/cell_figures.log; echo "cell-figures-spoiled: failed for another reason"; exit 1; \
+	fi
+
+# Partition constraints that give the lane inputs only the 380 ps outside the chip must fail every copy
+budget-report-spoiled:
+	@mkdir -p $(FIGURES_SPOILED)/budgets
+	sed 's/^set lane_input_delay 480$$/set lane_input_delay 380/' constraints/frr_lane/func.sdc > $(FIGURES_SPOILED)/lane_func.sdc
+	@grep -q '^set lane_input_delay 380$$' $(FIGURES_SPOILED)/lane_func.sdc
+	@if env $(CHECK_ENV) OUT_DIR=$(FIGURES_SPOILED)/budgets CORNER=SS MODE=func LANE_SDC=$(FIGURES_SPOILED)/lane_func.sdc \
+	  $(CHECK_STA) scripts/budget_report.tcl > $(FIGURES_SPOILED)/budget_report.log 2>&1; then \
+	  echo "budget-report-spoiled: the spoiled budgets passed"; exit 1; \
+	elif grep '^FAIL budget_report: .*u_lane1 lane_inputs.*u_lane2 lane_inputs' $(FIGURES_SPOILED)/budget_report.log; then \
+	  echo "budget-report-spoiled: the spoiled budgets failed as they must"; \
+	else \
+	  grep '^FAIL' $(FIGURES_SPOILED)/budget_report.log; echo "budget-report-spoiled: failed for another reason"; exit 1; \
+	fi
+
+# A top voltage file that puts 15 mV on the ground pins of lane 3 must fail that rail
+ir-levels-spoiled:
+	@rm -rf $(FIGURES_SPOILED)/ir_top
+	@mkdir -p $(FIGURES_SPOILED)/ir_top/ir
+	cp $(IR_TOP_SIGNOFF)/report.json $(FIGURES_SPOILED)/ir_top/
+	cp $(IR_TOP_SIGNOFF)/ir/VDD.voltage.csv $(IR_TOP_SIGNOFF)/ir/VDD.log $(IR_TOP_SIGNOFF)/ir/VSS.log $(FIGURES_SPOILED)/ir_top/ir/
+	awk -F, -v OFS=, '$$1 == "u_lane3" { $$6 = "0.015000" } { print }' $(IR_TOP_SIGNOFF)/ir/VSS.voltage.csv \
+	  > $(FIGURES_SPOILED)/ir_top/ir/VSS.voltage.csv
+	@grep -q '^u_lane3,VSS,.*,0.015000$$' $(FIGURES_SPOILED)/ir_top/ir/VSS.voltage.csv
+	@if TOP_SIGNOFF=$(FIGURES_SPOILED)/ir_top LANE_SIGNOFF=$(IR_LANE_SIGNOFF) OUT_DIR=$(FIGURES_SPOILED)/ir_top \
+	  python3 scripts/ir_levels.py > $(FIGURES_SPOILED)/ir_levels.log 2>&1; then \
+	  echo "ir-levels-spoiled: the spoiled voltages passed"; exit 1; \
+	elif grep '^FAIL ir_levels: .*u_lane3 VSS' $(FIGURES_SPOILED)/ir_levels.log; then \
+	  echo "ir-levels-spoiled: the spoiled voltages failed as they must"; \
+	else \
+	  grep '^FAIL' $(FIGURES_SPOILED)/ir_levels.log; echo "ir-levels-spoiled: failed for another reason"; exit 1; \
 	fi

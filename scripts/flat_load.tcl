@@ -160,7 +160,31 @@ proc read_mode {} {
   set ::clock_tree_built 1
   read_sdc_strict [require_file $sdc_file]
   set_propagated_clock [all_clocks]
+  if {$mode eq "shift"} {
+    hold_scan_enables
+  }
   puts "Constraints of $mode with propagated clocks"
+}
+
+# Hold the scan flops' own enables in shift, in place of scan_en
+# OpenSTA cuts a clock gate's clock arc once case analysis holds the gate's
+# test enable, which leaves every register behind a gate untimed. The gates'
+# test enables are left free, so their clocks pass in either state. scan_en
+# stays static through the mode, as its case analysis said, so no path starts there.
+proc hold_scan_enables {} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+  set enables {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"]] {
+    if {[get_property $pin lib_pin_name] eq "SE"} {
+      lappend enables $pin
+    }
+  }
+  if {[llength $enables] == 0} {
+    error "shift mode found no scan flop enable to hold"
+  }
+  set_case_analysis 1 $enables
+  puts "Shift holds [llength $enables] scan flop enables at 1, and no clock gate's"
 }
 
 proc load_flat {} {
@@ -173,6 +197,72 @@ proc load_flat {} {
   read_parasitics
   read_mode
   require_annotated
+}
+
+# Return the routed builds that a generated document was made from, by their final stamps
+proc build_label {} {
+  global top_dir lane_dir
+  set names {}
+  foreach {design dir} [list imlay_frr $top_dir frr_lane $lane_dir] {
+    set stamp [file join $dir stamps 6_final]
+    if {[file readable $stamp]} {
+      set channel [open $stamp]
+      set text [string range [string trim [read $channel]] 0 11]
+      close $channel
+      lappend names "$design (6_final stamp $text)"
+    } else {
+      set netlist [require_file [file join $dir 6_final.v]]
+      lappend names "$design (6_final.v of [clock format [file mtime $netlist] -format {%Y-%m-%d %H:%M} -gmt 1] UTC)"
+    }
+  }
+  return [join $names " and "]
+}
+
+# Return the lines of a results file, each a Tcl list
+proc read_results {file} {
+  set channel [open [require_file $file]]
+  set text [string trim [read $channel]]
+  close $channel
+  if {$text eq ""} {
+    error "$file is empty"
+  }
+  return [split $text "\n"]
+}
+
+proc write_lines {file lines} {
+  set channel [open $file w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  puts "Wrote $file"
+}
+
+# Return the lines of a simple reStructuredText table
+proc rst_table {header rows} {
+  set widths {}
+  foreach cell $header {
+    lappend widths [string length $cell]
+  }
+  foreach row $rows {
+    set index 0
+    foreach cell $row {
+      lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+      incr index
+    }
+  }
+  set rule [join [lmap width $widths {string repeat "=" $width}] "  "]
+  set lines [list $rule]
+  foreach row [concat [list $header] $rows] {
+    set cells {}
+    foreach cell $row width $widths {
+      lappend cells [format "%-*s" $width $cell]
+    }
+    lappend lines [string trimright [join $cells "  "]]
+    if {[llength $lines] == 2} {
+      lappend lines $rule
+    }
+  }
+  lappend lines $rule
+  return $lines
 }
 
 # Run the body, then end with PASS, or with FAIL and the reason that the body returned or raised
