@@ -487,11 +487,29 @@ Partition  0.8%                     Its M6 supply pins
 Top        1.2%                     The bump array on M9
 =========  =======================  ==========================================
 
-The analysis takes 3.0 mW per ``fakeram_256x128``, 1.2 mW per
-``fakeram7_256x32`` and 1.5 mW per ``fakeregfile_64x64``. The eight counter
-RAMs put 12 mW into the 6,300 um2 of the west arm, about 1.9 W/mm2. At a bump
-pitch of 50 um that gives about 1.5% drop, over the top's share, so the bumps
-over the west arm are at most 40 um apart.
+The analysis adds 3.0 mW per ``fakeram_256x128``, 1.2 mW per
+``fakeram7_256x32`` and 1.5 mW per ``fakeregfile_64x64`` to the power that
+each memory's timing view gives at the workload's activity. The plan took the
+1.5 mW alone for each counter RAM, 12 mW in the 6,300 um2 of the west arm or
+about 1.9 W/mm2, and set the bumps over the arm at most 40 um apart. The first
+routed top measured 7.35 mW per counter RAM, 59 mW for the eight, five times
+the plan's figure and 31 W/mm2 over each RAM's own 8.36 x 28 um. Its drop was
+4.4% at the RAMs' M4 pins, spread over every layer from M4 to M9 (run record
+*imlay_frr power grid for the measured west-arm density*).
+
+The top's grid is therefore designed for the measured density:
+
+=====================  ======================================================
+Part                   Straps
+=====================  ======================================================
+Over each counter RAM  M5 0.504 um every 1.536 um (the RAM pins' pitch), M6
+                       and M7 0.544 um every 2.16 um, joined from M4 to M8
+Over each partition    M7 0.544 um every 5.4 um, joined to its M6 pins and M8
+Core                   M1 and M2 rails, M5 and M6 every 5.4 um, M7 every 10.8 um
+Mesh                   M8 and M9 1.6 um every 5.4 um per rail
+Bumps                  Every sixth M9 strap, a 32.4 um step per rail, with VSS
+                       half a step off VDD in both directions
+=====================  ======================================================
 
 Timing budgets
 --------------

@@ -68,3 +68,18 @@ top = "frr_lane_tb"
 files = ["tb/frr_lane_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=pending +gap=9", "+test=pending +gap=1"]
+
+# Planted faults for the project's own checks on the partition
+[[fault]]
+name = "floorplan_signal_layers"
+patch = "tests/faults/lane_signal_layers.patch"
+command = "openroad -python -exit scripts/check_floorplan.py frr_lane flow/frr_lane/settings.tcl build/frr_lane/3_2_scan.odb"
+needs = ["build/frr_lane/3_2_scan.odb"]
+says = "FAIL layers/signal"
+
+[[fault]]
+name = "scan_shift_broken_chain"
+build = '''sed -i "0,/\.SI([^)]*)/s//.SI(1'b0)/" build/frr_lane/6_final.v'''
+command = "python3 scripts/scan_shift.py frr_lane"
+says = "FAIL scan-shift"
+needs = ["build/frr_lane/6_final.v"]

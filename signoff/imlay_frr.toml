@@ -89,3 +89,24 @@ name = "frr_lane"
 lef = "$lane_views/frr_lane.lef"
 gds = "build/frr_lane/6_final.gds"
 lib = { slow = "$lane_views/frr_lane_slow.lib", typical = "$lane_views/frr_lane_typical.lib", fast = "$lane_views/frr_lane_fast.lib" }
+
+# Planted faults for the project's own checks across both levels
+[[fault]]
+name = "four_state_lane_valid"
+patch = "tests/faults/lane_valid_no_reset.patch"
+command = "scripts/four_state.sh rtl"
+says = "FAIL four-state"
+
+[[fault]]
+name = "flat_timing_lane_inputs"
+patch = "tests/faults/top_lane_input_delay.patch"
+command = "env CORNER=SS MODE=func sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl"
+says = "FAIL flat_timing: func at SS, setup"
+needs = ["build/imlay_frr/6_final.v", "build/imlay_frr/6_final_SS.spef", "build/frr_lane/6_final.v", "build/frr_lane/6_final_SS.spef"]
+
+[[fault]]
+name = "cell_figures_lane_cells"
+build = "env GOOD_ODB=build/frr_lane/6_final.odb BAD_ODB=build/frr_lane/6_final.odb openroad -python -exit scripts/spoil_cells.py"
+command = "env TOP_DIR=build/imlay_frr LANE_DIR=build/frr_lane openroad -python -exit scripts/cell_figures.py"
+says = "FAIL cell_figures"
+needs = ["build/imlay_frr/6_final.odb", "build/frr_lane/6_final.odb"]

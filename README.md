@@ -16,51 +16,43 @@ top logic with its counter RAMs in the west arm.
 
 ## Status
 
-The design is not signed off. The lane gives SIGNOFF PASS on every check.
-The top is routed to GDS, and its whole sign-off run is open on the items
-listed below and in signoff/pending. The table gives each target against its
-measured figure and the run that measured it. Run records are in runs/, with
-one table of all runs beside them. Figures marked as estimates rest on the
-memories' typical-only timing views or on the partition's Liberty view.
-The lane's figures come from a build with the flow of commit 1042081 and the
-top's from one with the flow of commit 36a5bc9, which the later commits leave
-unchanged. Neither build was repeated from a clean checkout. CI (`make ci`)
-passed on a clean clone of commit fa4dae6 in 19 minutes.
+The design is not signed off. The lane gives SIGNOFF PASS on every check
+(build with the flow of commit 1042081). The top was rebuilt with a grid for
+its measured density, tap sizing on the global route and a routed ECO (flow
+of commit 970bae7, record *imlay_frr closure round on the new grid, tap sizing
+and routed ECO*). Its whole sign-off run passes 28 checks, setup and IR drop
+among them, and fails only on ``clocks`` (clock-pin slew at TT), which stands
+in signoff/pending with the project's own misses. Neither build was repeated
+from a clean checkout, and `make signoff` has not been run whole.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Four-lane throughput | at least 4,180 M headers/s | 4,184 M headers/s | bench `workload`, RTL and netlists |
-| Lane latency | at most 14 cycles | 11 cycles | every bench run |
-| Liveness broadcast | at most 4 cycles, equal in all lanes | 3 cycles, equal | every bench run |
-| Bench | every run passes | 11 of 11, on RTL and on the lane's netlists | `make test`, frr_lane-signoff |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 15 of 20, top 27 of 30 (3 survivors listed below) | frr_lane-signoff, `make ci` |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.6% of branches (whole RTL, top bench) | `make ci` |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | frr_lane-signoff |
-| Lane setup slack, SS | at least 0 | +0.065 ns | frr_lane-signoff |
-| Lane hold slack, SS, TT and FF | at least 0 | +0.017, +0.012, +0.006 ns | frr_lane-signoff |
-| Lane insertion and flop skew, SS | at most 595 ps, 30 ps | 240 ps, 28 ps | frr_lane-signoff |
-| Lane memory clock lead | 30 to 40 ps | 33.5 to 37.2 ps (late arrivals, SS) | frr_lane-signoff |
-| Lane hold buffers | under 10% of cell area | 9.18% | frr_lane-signoff, `make cell-figures` |
-| SLVT share, both levels | at most 25% of cells | none | `make cell-figures` |
-| Lane static IR drop | at most 0.8% | 0.78% | frr_lane-signoff |
-| Lane DRC, LVS | clean | pass, 0 router violations | frr_lane-signoff |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack on one scan-output bound, and electrical only on a pending row it no longer needed (removed); ir and clocks open, 25 checks pass | imlay_frr-signoff |
-| Top setup slack, SS | at least 0 | every register path met; -0.0066 ns on the functional-mode bound of one scan output (`scan_out[30]`) | imlay_frr-signoff |
-| Top hold slack, SS and FF | at least 0 | every hold item passes; +0.013 ns at SS and +0.004 ns at FF in the flow's final report | imlay_frr-signoff |
-| Flat setup slack, SS, func and shift | at least 0 | +34.8 ps func, +164.9 ps shift | `make flat-timing` |
-| Flat hold slack, SS and FF | at least 0 | +11.8 ps SS, +1.7 ps FF (func); +22.3, +6.5 ps (shift) | `make flat-timing` |
-| Insertion across both levels, SS | at most 595 ps | 576.9 ps at SS (latest late arrival) | `make clock-report` |
-| Skew across both levels | at most 100 ps | 89.1 ps at SS | `make clock-report` |
-| Partition latency, assumed against extracted | within 15 ps | +3.2 to +5.1 ps at SS | `make clock-report` |
-| Counter RAM clock lead | 30 to 40 ps | 35.3 to 49.8 ps at SS on extracted wires (open) | imlay_frr-signoff |
-| Top hold buffers | under 10% of cell area | 3.34% | `make cell-figures` |
-| Top static IR drop | at most 1.2% | 4.36% on VDD, 3.26% on VSS, at the counter RAMs (first whole run) | imlay_frr-signoff |
-| Scan shift, every chain | passes | every chain: the lane's 8, and the top's 37 through the routed partitions | `make scan-shift` |
-| Four-state simulation | no unknown control output after reset | passes on RTL and on the synthesized netlists | `make four-state` |
-| Lane cells | planned 25,000 | 25,308 placed (`USIDS` = 12) | frr_lane-signoff |
-| Top cells | planned 12,000 | 14,861 synthesized, 23,207 after routing | imlay_frr-signoff |
-| Partition outline | 2:1 at 54% | 84.8 x 167.4 um die, 62.9% with the memories | frr_lane-signoff |
-| Channels between partitions | at most 12 um | 11.934 um | imlay_frr-signoff |
+| Lane setup, hold (SS, TT, FF) | at least 0 | +0.065 ns; +0.017, +0.012, +0.006 ns | frr_lane-signoff |
+| Lane IR drop | at most 0.8% | 0.78% | frr_lane-signoff |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on clocks only, 28 checks pass | imlay_frr-closure |
+| Top setup slack, SS | at least 0 | +0.011 ns | imlay_frr-closure |
+| Top hold slack, SS, TT, FF | at least 0 | +0.020, +0.011, +0.003 ns | imlay_frr-closure |
+| Top IR drop | at most 1.2% | 1.18% | imlay_frr-closure |
+| Top clock-pin slew, TT | at most 60 ps | 73.9 ps on 14 pins (open) | imlay_frr-closure |
+| Flat timing, both modes, SS and FF | at least 0 | passes (doc/flat_timing.rst) | `make flat-timing` |
+| Counter RAM clock lead, SS | 30 to 40 ps | 27.2 to 41.2 ps (open) | `make clock-report` |
+| Skew and insertion across both levels | 100 ps, 595 ps | 73.8 ps, 563.0 ps (flow report, SS) | imlay_frr-closure |
+| Top hold buffers | under 10% | 3.39% | imlay_frr-closure |
+| Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; lane 28 of 30 and 18 of 20 | sign-off runs |
+| Coverage | 90% | 99.0% lines, 98.6% branches | `make ci` |
+| Scan shift, four-state | pass | pass | `make scan-shift four-state` |
+
+Open: the top's clock-pin slew, the RAM lead window, the partition budget
+report and the IR sum across both levels (not yet run on the new top, and
+both missed on the first top), the hand-off views in handoff/ (the manifest
+script exists but has not been run on these builds), a clean-checkout
+`make signoff`, and release 1.0. A shared-stage version of the top's scan
+stitch and global route was compared equal on the old inputs but is not yet
+part of main. Survivors left with their reasons: the counter adders' two
+carry bits need over 2^20 events, the chip-enable mutants change outputs only
+while `out_valid` is low, and one lane select bit is dropped by the
+simulator.
 
 ### RTL freeze
 
