@@ -543,28 +543,36 @@ record *imlay_frr placement at 0.941 ns*) the partitions' north edges lie at
 y = 174.15 um and the notch's south-facing edge at y = 196.56 um, so lanes 1
 to 3 take their inputs about 22 um above their own pins. Lane 0 takes them on
 the west-facing edge at x = 96.77 um, between y = 197.7 and 247.2 um, and
-runs up to about 165 um to its pins across the north channel. About 100 ps of
-buffered top wire covers both. ``live_vector``,
-``tw_*`` and ``rst_n`` come from top registers at the lane's north edge. The
-outputs cross the south strip. ``rep_*`` and ``tw_done`` run to the counters
-and the engine in the west arm, up to about 400 um for lane 3.
+runs up to about 165 um to its pins across the north channel. The first routed
+top's budget report took 487 ps on lane 0's inputs, so the budget allows 130
+ps of buffered top wire. ``live_vector``, ``tw_*`` and ``rst_n`` come from top
+registers at the lane's north edge. The outputs cross the south strip.
+``rep_*`` and ``tw_done`` run to the counters and the engine in the west arm,
+up to about 400 um for lane 3, which took 547 ps in the first routed top. At
+the fast corner the counters' registers there clocked up to 32 ps after the
+lane's own, so the lane keeps these outputs at least 40 ps past its clock
+(a minimum output delay of -40 ps).
 
-======================================  =======  ===========================  ======  ===  ==================
-Ports                                   Outside  Top path                     Max     Min  Left in partition
-======================================  =======  ===========================  ======  ===  ==================
-``in_*``                                380 ps   about 100 ps of wire         480 ps  0    431 ps
-``live_vector``, ``tw_*``, ``rst_n``    none     clock to output and a        300 ps  0    611 ps
+======================================  =======  ===========================  ======  ======  ==================
+Ports                                   Outside  Top path                     Max     Min     Left in partition
+======================================  =======  ===========================  ======  ======  ==================
+``in_*``                                380 ps   up to about 130 ps of wire   510 ps  0       401 ps
+``live_vector``, ``tw_*``, ``rst_n``    none     clock to output and a        300 ps  0       611 ps
                                                  short wire
-``out_*``                               470 ps   about 50 ps through the      520 ps  0    391 ps
+``out_*``                               470 ps   about 50 ps through the      520 ps  0       391 ps
                                                  south strip
-``rep_*``, ``tw_done``                  none     up to about 400 um of wire   500 ps  0    411 ps
+``rep_*``, ``tw_done``                  none     up to about 400 um of wire   600 ps  -40 ps  311 ps
                                                  to the west arm
-======================================  =======  ===========================  ======  ===  ==================
+``scan_*`` (``shift``)                  40%      the chip's scan ports and    45%     0       5.47 ns
+                                                 their wire to the partition
+======================================  =======  ===========================  ======  ======  ==================
 
 The last column is the period of 941 ps less the 30 ps setup uncertainty and
 the maximum delay. It holds only the edge register's clock to output or setup
 and the wire to the pin, because every port is registered at the partition
-edge. The scan ports are timed in ``shift`` against the scan budget above.
+edge. The scan ports are timed in ``shift``: the chip's scan ports take 40% of
+the 10 ns shift period outside, and the partition leaves 45% to the top, so
+that the chip's share and the top's wire both fit outside it.
 The *Partition budget report* gives, for each placed copy and port group, the
 delay that the top takes on its side of the pins against these budgets in both
 modes.

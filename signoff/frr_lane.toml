@@ -17,7 +17,7 @@ sdc = ["constraints/frr_lane/shift.sdc"]
 # Partition budgets, derived from the top floorplan in the specification
 [[timing.port]]
 name = ["in_*"]
-input_ns = [0.0, 0.480]
+input_ns = [0.0, 0.510]
 
 [[timing.port]]
 name = ["live_vector*", "tw_valid", "tw_target*", "tw_address*", "tw_data*", "rst_n"]
@@ -29,12 +29,12 @@ output_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = ["rep_*", "tw_done"]
-output_ns = [0.0, 0.500]
+output_ns = [-0.040, 0.600]
 
 [[timing.port]]
 name = ["scan_*"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
 
 [[timing.port]]
 name = ["*"]

@@ -29,8 +29,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Lane inputs
-# 380 ps outside the chip and about 100 ps of buffered top wire from the notch edge to the north edge
-set lane_input_delay 480
+# 380 ps outside the chip and up to about 130 ps of buffered top wire from the notch edge to the
+# north edge (lane 0 took 107 ps in the first placed top)
+set lane_input_delay 510
 set_input_delay {*}$outside -max $lane_input_delay [get_ports {in_valid in_header* in_group* in_length*}]
 set_input_delay {*}$outside -min 0 [get_ports {in_valid in_header* in_group* in_length*}]
 
@@ -47,14 +48,17 @@ set_output_delay {*}$outside -max $lane_output_delay [get_ports {out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {out_*}]
 
 # Repair events and write completion
-# To the counters and the table-write engine in the west arm, up to about 400 um away
-set counter_delay 500
+# To the counters and the table-write engine in the west arm, up to about 400 um away (lane 3 took
+# 547 ps in the first routed top). At the fast corner the counters' registers clock up to 32 ps
+# after the lane's own, so the lane keeps its outputs 40 ps past its clock.
+set counter_delay 600
 set_output_delay {*}$outside -max $counter_delay [get_ports {rep_* tw_done}]
-set_output_delay {*}$outside -min 0 [get_ports {rep_* tw_done}]
+set_output_delay {*}$outside -min -40 [get_ports {rep_* tw_done}]
 
 # Scan
-# The chains carry no data in this mode, but keep the shift budget's share of the period.
-set scan_delay [expr {0.4 * $clock_period}]
+# The chains carry no data in this mode, but keep a share of the period. The chip's scan ports take
+# 40% of the shift period outside, and the top's wire from them comes on top, so the lane leaves 45%.
+set scan_delay [expr {0.45 * $clock_period}]
 set_input_delay {*}$outside -max $scan_delay [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_delay [get_ports {scan_out*}]

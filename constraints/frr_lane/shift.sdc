@@ -29,8 +29,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scan
-# The chains take 40% of the shift period outside the lane.
-set scan_delay [expr {0.4 * $clock_period}]
+# The chip's scan ports take 40% of the shift period outside the chip, and the top's wire from
+# them comes on top, so the chains leave 45% of the period outside the lane.
+set scan_delay [expr {0.45 * $clock_period}]
 set_input_delay {*}$outside -max $scan_delay [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_delay [get_ports {scan_out*}]
@@ -38,7 +39,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
 
 # Lane inputs
 # Functional ports keep their budgets, because the scan flops still check D and the memories stay timed.
-set lane_input_delay 480
+set lane_input_delay 510
 set_input_delay {*}$outside -max $lane_input_delay [get_ports {in_valid in_header* in_group* in_length*}]
 set_input_delay {*}$outside -min 0 [get_ports {in_valid in_header* in_group* in_length*}]
 
@@ -53,6 +54,6 @@ set_output_delay {*}$outside -max $lane_output_delay [get_ports {out_*}]
 set_output_delay {*}$outside -min 0 [get_ports {out_*}]
 
 # Repair events and write completion
-set counter_delay 500
+set counter_delay 600
 set_output_delay {*}$outside -max $counter_delay [get_ports {rep_* tw_done}]
-set_output_delay {*}$outside -min 0 [get_ports {rep_* tw_done}]
+set_output_delay {*}$outside -min -40 [get_ports {rep_* tw_done}]
