@@ -92,11 +92,14 @@ top-route: top-cts
 	@$(TOP_RUN) 5_2_route "$(TOP_LOAD) flow/scripts/route.tcl $(TOP_STAMPS)/5_1_grt" \
 	  "5_2_route.odb" $(TOP_ROUTE_OPENROAD) flow/scripts/route.tcl
 
-# Setup, hold, slew and capacitance repair on the extracted wires, routed again on 8 threads
+# The counter RAMs' taps sized again, then setup, hold, slew and capacitance repair, on the
+# extracted wires, and routed again on 8 threads
 # The margins (ps) are the ECO's ECO_SETUP and ECO_HOLD.
 top-eco: top-route
-	@$(TOP_RUN) 5_3_eco "$(TOP_LOAD) $(TOP_SDC) flow/scripts/figures.tcl flow/scripts/eco.tcl $(TOP_STAMPS)/5_2_route" \
-	  "5_3_eco.odb" env "CORNERS=$(TOP_CORNERS)" ECO_SETUP=5 ECO_HOLD=5 $(TOP_ROUTE_OPENROAD) flow/scripts/eco.tcl
+	@$(TOP_RUN) 5_3_eco "$(TOP_LOAD) $(TOP_SDC) $(TOP_CLOCK) flow/scripts/eco.tcl flow/imlay_frr/eco_clock.tcl \
+	  flow/imlay_frr/tap_sizing.tcl $(TOP_STAMPS)/5_2_route" "5_3_eco.odb" \
+	  env "CORNERS=$(TOP_CORNERS)" ECO_SETUP=5 ECO_HOLD=5 ECO_CLOCK_SCRIPT=flow/imlay_frr/eco_clock.tcl \
+	  $(TOP_ROUTE_OPENROAD) flow/scripts/eco.tcl
 
 # Fill, extraction and hand-off files, the extracted clock report, the merged GDS and the picture
 top-final: top-eco

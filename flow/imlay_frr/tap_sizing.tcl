@@ -1,22 +1,36 @@
-# Top clock tap sizing (sourced in the global route stage; swaps tap chain buffers)
+# Top clock tap sizing (sourced in the global route stage and in the routed ECO; swaps tap chain buffers)
 
 # The taps were set on placement estimates, and on the extracted wires the RAMs led
 # the top flops by up to 50 ps and the top flops trailed the partitions by up to
 # 21 ps. Each chain is sized again here on the global route's wires, which detailed
 # routing follows. Only sizes change, so no net is added or removed.
+#
+# tap_sizing_parasitics: "global" (the default) freezes the global route's estimate
+# as SPEF; "extracted" keeps the routed wires' SPEF that the ECO has read.
+# tap_sizing_kinds: the kinds of group to size, {top lane ram} by default.
 source flow/imlay_frr/clock_taps.tcl
+if {![info exists tap_sizing_parasitics]} {
+  set tap_sizing_parasitics global
+}
+if {![info exists tap_sizing_kinds]} {
+  set tap_sizing_kinds {top lane ram}
+}
 
 # Freeze the global route's parasitics as SPEF
 # A swap between buffers with the same pins keeps a SPEF's parasitics, so each
 # trial needs only a timing update.
-set sizing_spef [file join $build_dir tap_sizing.spef]
-estimate_parasitics -global_routing -spef_file $sizing_spef
-foreach name $corners {
-  if {[llength $corners] > 1} {
-    read_spef -corner $name [file join $build_dir tap_sizing_$name.spef]
-  } else {
-    read_spef $sizing_spef
+if {$tap_sizing_parasitics eq "global"} {
+  set sizing_spef [file join $build_dir tap_sizing.spef]
+  estimate_parasitics -global_routing -spef_file $sizing_spef
+  foreach name $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $name [file join $build_dir tap_sizing_$name.spef]
+    } else {
+      read_spef $sizing_spef
+    }
   }
+} elseif {$tap_sizing_parasitics ne "extracted"} {
+  error "tap_sizing_parasitics is $tap_sizing_parasitics, not global or extracted"
 }
 sta::worst_slack_cmd max
 
@@ -74,7 +88,9 @@ foreach net [[ord::get_db_block] getNets] {
     lane[0-3]* {set kind lane}
     default {set kind top}
   }
-  lappend sized_groups $group $kind
+  if {$kind in $tap_sizing_kinds} {
+    lappend sized_groups $group $kind
+  }
 }
 
 # Set the targets from the partition pins
@@ -103,12 +119,29 @@ proc cheaper {cost best} {
   return [expr {$error < $best_error}]
 }
 
-foreach {group kind} $sized_groups {
-  switch $kind {
-    top {set target $top_target}
-    ram {set target [expr {$top_target - $late_derate * $memory_clock_lead}]}
-    lane {set target [expr {[lindex $pins [string index $group 4]] + $late_derate * ($latency + $top_clock_offset)}]}
+# Return the mean late arrival (ps) at every top flop on clk, as the clock report
+# counts the RAMs' lead: the sinks below the top and lane groups' taps.
+proc top_flop_mean {} {
+  set times {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![regexp {^clock_tap_(.+)$} [$net getName] -> group] || [regexp {_[0-9]+_out$} $group] \
+        || [regexp {^(apb|ram_)} $group]} {
+      continue
+    }
+    foreach iterm [clock_sinks $net] {
+      lappend times [clock_late_arrival [sta_pin $iterm]]
+    }
   }
+  if {[llength $times] == 0} {
+    error "no top flop below the taps"
+  }
+  return [mean_of $times]
+}
+
+# Size the top and partition groups first, then the RAMs against the top flops'
+# measured mean, which lies a few ps off the target.
+proc size_group {group kind target} {
+  global sizing_buffers sizing_memory_slew_limit tap_slew_limit
   set candidates [masters $sizing_buffers]
   set slew_limit [expr {$kind eq "ram" ? $sizing_memory_slew_limit : $tap_slew_limit}]
   lassign [late_figures $group] before slew
@@ -134,6 +167,20 @@ foreach {group kind} $sized_groups {
   lassign [late_figures $group] after slew
   puts [format "Tap %-34s %-4s mean %.1f to %.1f ps (target %.1f), chain slew %.1f ps" \
     $group $kind $before $after $target $slew]
+}
+
+foreach {group kind} $sized_groups {
+  switch $kind {
+    top {size_group $group $kind $top_target}
+    lane {size_group $group $kind [expr {[lindex $pins [string index $group 4]] + $late_derate * ($latency + $top_clock_offset)}]}
+  }
+}
+set flop_mean [top_flop_mean]
+puts [format "Top flops: mean late arrival %.1f ps (target %.1f)" $flop_mean $top_target]
+foreach {group kind} $sized_groups {
+  if {$kind eq "ram"} {
+    size_group $group $kind [expr {$flop_mean - $late_derate * $memory_clock_lead}]
+  }
 }
 
 foreach file [glob -nocomplain [file join $build_dir tap_sizing*.spef]] {

@@ -1,4 +1,5 @@
-# Routed ECO stage (env CORNERS, optional ECO_SETUP and ECO_HOLD; reads 5_2_route.odb; writes 5_3_eco.odb and reports/eco_*)
+# Routed ECO stage (env CORNERS, optional ECO_SETUP, ECO_HOLD and ECO_CLOCK_SCRIPT; reads 5_2_route.odb;
+# writes 5_3_eco.odb and reports/eco_*)
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] figures.tcl]
@@ -36,11 +37,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew and capacitance on the extracted wires
+# Repair slew and capacitance on the extracted wires, after any clock step
 # A net that repair adds has no extracted parasitics and is estimated until the
 # final stage extracts it. The margin (percent) covers that estimate.
 set eco_electrical_margin 10
 global_route -start_incremental
+
+# Run the level's own clock step on the extracted wires, where it names one
+# Its size swaps count among the changed cells below.
+if {[info exists ::env(ECO_CLOCK_SCRIPT)] && $::env(ECO_CLOCK_SCRIPT) ne ""} {
+  source $::env(ECO_CLOCK_SCRIPT)
+}
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 
 # Repair setup and hold on the extracted wires where the level asks for it (margins in ps)
