@@ -57,6 +57,77 @@ proc move_pins {iterms net} {
   }
 }
 
+# Split the tree's leaf nets whose sinks spread wider than diameter (um)
+# A leaf net is a clknet_* net whose loads are all register or clock gate pins.
+# Its sinks are cut into runs along the wider axis, each at most diameter long,
+# the leaf driver moves to the first run's middle, and every later run gets a
+# buffer of the driver's cell, fed from the driver's own input and placed at the
+# run's middle, so that every sink keeps the same number of levels. Returns the number of buffers added.
+proc split_wide_leaves {diameter} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set driver [cell_driver $net]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      continue
+    }
+    set points {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] && ![string match ICG* [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lappend points [list $iterm {*}[iterm_centre $iterm]]
+    }
+    if {!$leaf || [llength $points] < 2} {
+      continue
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($x_span, $y_span) <= $diameter} {
+      continue
+    }
+    set axis [expr {$x_span >= $y_span ? 1 : 2}]
+    set runs {}
+    set run {}
+    foreach point [lsort -real -index $axis $points] {
+      if {[llength $run] > 0 && [lindex $point $axis] - [lindex $run 0 $axis] > $diameter} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $point
+    }
+    lappend runs $run
+    set input [[$driver findITerm A] getNet]
+    set first [lindex $runs 0]
+    set x [mean_of [lmap point $first {lindex $point 1}]]
+    set y [mean_of [lmap point $first {lindex $point 2}]]
+    $driver setLocation [dbu [expr {$x - [microns [[$driver getMaster] getWidth]] / 2}]] [dbu $y]
+    set index 0
+    foreach run [lrange $runs 1 end] {
+      incr index
+      set x [mean_of [lmap point $run {lindex $point 1}]]
+      set y [mean_of [lmap point $run {lindex $point 2}]]
+      set buffer [clock_buffer [$driver getName]_split$index [[$driver getMaster] getName] $input $x $y]
+      move_pins [lmap point $run {lindex $point 0}] [output_net $buffer]
+      incr added
+    }
+    puts [format "Split leaf %s: %d sinks over %.1f um into %d runs" [$net getName] [llength $points] \
+      [expr {max($x_span, $y_span)}] [llength $runs]]
+  }
+  return $added
+}
+
 # Return the register and macro clock pins below a net, through buffers and clock gates
 proc clock_sinks {net} {
   set sinks {}

@@ -164,6 +164,11 @@ foreach {group kind} $tap_groups {
 # the clock slew limit once extracted, so clusters are kept smaller.
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter
+
+# Split the leaves that the tree builder left wider than its clusters
+# Along the north channel one leaf buffer drove 24 registers over 79 um, whose
+# clock pins came out at 74 ps of slew at TT once routed, against 60.
+puts "Split wide leaves: [split_wide_leaves $clock_cluster_diameter] buffers added"
 set_propagated_clock [all_clocks]
 global_connect
 detailed_placement
