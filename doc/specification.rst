@@ -263,6 +263,14 @@ the time. The lead shrinks with every other delay at FF. The top's counter RAMs
 are clocked early in the same way. ``apb_clk`` has its own small tree in the
 west arm.
 
+The top's tap chains are sized on placement estimates after the tree, again on
+the global route's wires, and the counter RAMs' chains once more on the
+extracted wires in the routed ECO, against the measured mean arrival of the
+top's flops. No leaf net of the tree spans more than 30 um: a leaf that the
+tree builder leaves wider is cut into runs, each with a buffer at the same
+level, because one such leaf over 79 um of the north channel broke the clock
+slew limit once routed.
+
 ==================================================  ============
 Budget                                              Limit
 ==================================================  ============

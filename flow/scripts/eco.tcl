@@ -41,7 +41,6 @@ foreach inst [$block getInsts] {
 # A net that repair adds has no extracted parasitics and is estimated until the
 # final stage extracts it. The margin (percent) covers that estimate.
 set eco_electrical_margin 10
-global_route -start_incremental
 
 # Run the level's own clock step on the extracted wires, where it names one
 # Its size swaps count among the changed cells below.
@@ -73,7 +72,6 @@ puts "The ECO added or resized [llength $changed] cells"
 
 # Keep the routed database as it is when nothing changed
 if {[llength $changed] == 0} {
-  global_route -end_incremental
   file delete $eco_spef
   save_database 5_3_eco
   return
@@ -94,11 +92,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route every signal net again on its guides
+# Route every signal net again
 # Detailed routing of the changed nets alone, with the other nets' wires kept,
 # stopped with a connectivity error on an untouched port net and crashed, so
-# every wire is dropped and the guides of unchanged nets are kept.
-global_route -end_incremental
+# every wire is dropped. Global routing of the changed nets alone (-start_incremental
+# and -end_incremental) stopped on the lane with GRT-0228, a usage counter wrapping
+# below zero inside the router, so every net gets new guides.
+global_route -congestion_report_file [file join $reports eco_congestion.rpt] -verbose
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -27,22 +27,23 @@ set summary [file join $reports grt_summary.txt]
 file delete $summary
 report_corner_slack $summary "after global route, freed inputs switching"
 
-# Repair at every corner on the routed wires, and route the changed nets again
-global_route -start_incremental
+# Repair at every corner on the routed wires, and route the repaired design again
+# Routing only the changed nets (global_route -start_incremental and -end_incremental)
+# stopped on the lane with GRT-0228, an edge usage of 65535 that is a counter wrapping
+# below zero inside the router, so every net is routed afresh after each change.
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $route_hold_margin -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file [file join $reports grt_congestion_repaired.rpt]
 check_placement -verbose
+global_route -congestion_report_file [file join $reports grt_congestion_repaired.rpt] -verbose
 
 # Size the memory clock buffers once more on the routes that detailed routing follows
 if {[info exists memory_clock_lead]} {
-  global_route -start_incremental
   source [file join [file dirname [info script]] memory_sizing.tcl]
   detailed_placement
-  global_route -end_incremental
   check_placement -verbose
+  global_route -congestion_report_file [file join $reports grt_congestion_sized.rpt] -verbose
 }
 
 # Check antennas, and repair any
