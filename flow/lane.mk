@@ -89,7 +89,7 @@ lane-route: lane-cts
 	@$(LANE_RUN) 5_2_route "$(LANE_LOAD) flow/scripts/route.tcl $(LANE_STAMPS)/5_1_grt" \
 	  "5_2_route.odb" $(LANE_OPENROAD) flow/scripts/route.tcl
 	@$(LANE_RUN) 5_3_eco "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/eco.tcl $(LANE_STAMPS)/5_2_route" \
-	  "5_3_eco.odb" $(LANE_MULTI) flow/scripts/eco.tcl
+	  "5_3_eco.odb" $(LANE_ROUTE_MULTI) flow/scripts/eco.tcl
 
 # Fill, extraction and hand-off files, the GDS and the picture
 lane-final: lane-route
