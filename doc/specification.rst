@@ -559,13 +559,17 @@ registers at the lane's north edge. The outputs cross the south strip.
 up to about 400 um for lane 3, which took 547 ps in the first routed top. At
 the fast corner the counters' registers there clocked up to 32 ps after the
 lane's own, so the lane keeps these outputs at least 40 ps past its clock
-(a minimum output delay of -40 ps).
+(a minimum output delay of -40 ps). The top's registers that drive
+``live_vector``, ``tw_*`` and ``rst_n`` keep them at least 20 ps past the
+clock with their clock to output and wire, so the lane pads only the rest of
+its hold there: with a minimum of 0 it placed 655 hold buffers on these
+inputs, which crowded the routing around their pins.
 
 ======================================  =======  ===========================  ======  ======  ==================
 Ports                                   Outside  Top path                     Max     Min     Left in partition
 ======================================  =======  ===========================  ======  ======  ==================
 ``in_*``                                380 ps   up to about 130 ps of wire   510 ps  0       401 ps
-``live_vector``, ``tw_*``, ``rst_n``    none     clock to output and a        300 ps  0       611 ps
+``live_vector``, ``tw_*``, ``rst_n``    none     clock to output and a        300 ps  20 ps   611 ps
                                                  short wire
 ``out_*``                               470 ps   about 50 ps through the      520 ps  0       391 ps
                                                  south strip

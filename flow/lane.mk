@@ -11,10 +11,6 @@ LANE_LOAD := $(LANE_COMMON) flow/scripts/load.tcl flow/scripts/checks.tcl
 LANE_SDC := constraints/frr_lane/func.sdc constraints/frr_lane/shift.sdc
 LANE_CORNERS := SS FF
 LANE_MULTI := env "CORNERS=$(LANE_CORNERS)" $(LANE_OPENROAD)
-# Global routing keeps 20% of each layer for detailed routing, not the settings' 25%: at 25% the
-# routed lane overflowed in 33 gcells around the table-write and liveness pins (GRT-0704 advised
-# 18%), and at 20% it had none.
-LANE_ROUTE_MULTI := env "CORNERS=$(LANE_CORNERS)" ROUTING_ADJUSTMENT=0.20 $(LANE_OPENROAD)
 LANE_RTL = $(sort $(wildcard rtl/lane/*.sv)) rtl/common/frr_clock_gate.sv
 
 .PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-abstract lane-cts lane-route lane-final lane-views
@@ -79,17 +75,17 @@ lane-cts: lane-place
 	  "4_cts.odb" $(LANE_MULTI) flow/scripts/cts_repair.tcl
 	@$(LANE_RUN) 4_3_memory "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/memory_clock.tcl \
 	  flow/scripts/memory_sizing.tcl $(LANE_STAMPS)/4_2_repair" \
-	  "4_3_memory.odb" $(LANE_ROUTE_MULTI) flow/scripts/memory_clock.tcl
+	  "4_3_memory.odb" $(LANE_MULTI) flow/scripts/memory_clock.tcl
 
 # Global route with repair and antenna check, detailed route, and an ECO on the extracted wires
 lane-route: lane-cts
 	@$(LANE_RUN) 5_1_grt "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/global_route.tcl \
 	  flow/scripts/memory_sizing.tcl $(LANE_STAMPS)/4_3_memory" \
-	  "5_1_grt.odb" $(LANE_ROUTE_MULTI) flow/scripts/global_route.tcl
+	  "5_1_grt.odb" $(LANE_MULTI) flow/scripts/global_route.tcl
 	@$(LANE_RUN) 5_2_route "$(LANE_LOAD) flow/scripts/route.tcl $(LANE_STAMPS)/5_1_grt" \
 	  "5_2_route.odb" $(LANE_OPENROAD) flow/scripts/route.tcl
 	@$(LANE_RUN) 5_3_eco "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/eco.tcl $(LANE_STAMPS)/5_2_route" \
-	  "5_3_eco.odb" $(LANE_ROUTE_MULTI) flow/scripts/eco.tcl
+	  "5_3_eco.odb" $(LANE_MULTI) flow/scripts/eco.tcl
 
 # Fill, extraction and hand-off files, the GDS and the picture
 lane-final: lane-route

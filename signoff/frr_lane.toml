@@ -21,7 +21,7 @@ input_ns = [0.0, 0.510]
 
 [[timing.port]]
 name = ["live_vector*", "tw_valid", "tw_target*", "tw_address*", "tw_data*", "rst_n"]
-input_ns = [0.0, 0.300]
+input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = ["out_*"]

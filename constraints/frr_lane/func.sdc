@@ -36,10 +36,12 @@ set_input_delay {*}$outside -max $lane_input_delay [get_ports {in_valid in_heade
 set_input_delay {*}$outside -min 0 [get_ports {in_valid in_header* in_group* in_length*}]
 
 # Liveness, table writes and reset
-# Driven by top registers at the north edge of the lane
+# Driven by top registers at the north edge of the lane. Their clock to output and wire keep these
+# inputs at least 20 ps past the mean clock at FF, so the lane pads only the rest of its hold: with a
+# minimum of 0 it placed 655 hold buffers on these inputs, which crowded the routing by their pins.
 set top_register_delay 300
 set_input_delay {*}$outside -max $top_register_delay [get_ports {live_vector* tw_valid tw_target* tw_address* tw_data* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {live_vector* tw_valid tw_target* tw_address* tw_data* rst_n}]
+set_input_delay {*}$outside -min 20 [get_ports {live_vector* tw_valid tw_target* tw_address* tw_data* rst_n}]
 
 # Lane outputs
 # 470 ps outside the chip and about 50 ps through the south strip

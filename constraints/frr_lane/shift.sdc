@@ -46,7 +46,7 @@ set_input_delay {*}$outside -min 0 [get_ports {in_valid in_header* in_group* in_
 # Liveness, table writes and reset
 set top_register_delay 300
 set_input_delay {*}$outside -max $top_register_delay [get_ports {live_vector* tw_valid tw_target* tw_address* tw_data* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {live_vector* tw_valid tw_target* tw_address* tw_data* rst_n}]
+set_input_delay {*}$outside -min 20 [get_ports {live_vector* tw_valid tw_target* tw_address* tw_data* rst_n}]
 
 # Lane outputs
 set lane_output_delay 520

@@ -1,15 +1,10 @@
-# Routed ECO stage (env CORNERS, optional ECO_SETUP, ECO_HOLD, ECO_CLOCK_SCRIPT and ROUTING_ADJUSTMENT;
-# reads 5_2_route.odb;
+# Routed ECO stage (env CORNERS, optional ECO_SETUP, ECO_HOLD and ECO_CLOCK_SCRIPT; reads 5_2_route.odb;
 # writes 5_3_eco.odb and reports/eco_*)
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] figures.tcl]
 load_database 5_2_route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-# The level's make file may set a smaller routing reserve than its settings (env ROUTING_ADJUSTMENT)
-if {[info exists ::env(ROUTING_ADJUSTMENT)] && $::env(ROUTING_ADJUSTMENT) ne ""} {
-  set routing_adjustment $::env(ROUTING_ADJUSTMENT)
-}
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 set_dont_use $dont_use_cells
 set reports [file join $build_dir reports]

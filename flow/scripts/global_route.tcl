@@ -8,10 +8,6 @@ if {[info exists route_source]} {
 }
 load_database $source
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-# The level's make file may set a smaller routing reserve than its settings (env ROUTING_ADJUSTMENT)
-if {[info exists ::env(ROUTING_ADJUSTMENT)] && $::env(ROUTING_ADJUSTMENT) ne ""} {
-  set routing_adjustment $::env(ROUTING_ADJUSTMENT)
-}
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1

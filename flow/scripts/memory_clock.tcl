@@ -4,10 +4,6 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] figures.tcl]
 load_database 4_cts
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-# The level's make file may set a smaller routing reserve than its settings (env ROUTING_ADJUSTMENT)
-if {[info exists ::env(ROUTING_ADJUSTMENT)] && $::env(ROUTING_ADJUSTMENT) ne ""} {
-  set routing_adjustment $::env(ROUTING_ADJUSTMENT)
-}
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 set ::clock_tree_built 1
 read_constraints
