@@ -16,14 +16,37 @@ top logic with its counter RAMs in the west arm.
 
 ## Status
 
-The design is not signed off. The lane gives SIGNOFF PASS on every check
-(build with the flow of commit 1042081). The top was rebuilt with a grid for
-its measured density, tap sizing on the global route and a routed ECO (flow
-of commit 970bae7, record *imlay_frr closure round on the new grid, tap sizing
-and routed ECO*). Its whole sign-off run passes 28 checks, setup and IR drop
-among them, and fails only on ``clocks`` (clock-pin slew at TT), which stands
-in signoff/pending with the project's own misses. Neither build was repeated
-from a clean checkout, and `make signoff` has not been run whole.
+The design is not signed off, and release 1.0 is not made.
+
+The last whole sign-off runs are these. The lane gave SIGNOFF PASS on every
+check (build with the flow of commit 1042081, record *frr_lane second route
+and whole sign-off run*). The top, built on that lane with the flow of commit
+970bae7 (record *imlay_frr closure round on the new grid, tap sizing and
+routed ECO*), passed 28 checks, setup and IR drop among them, and failed only
+on ``clocks``, the clock-pin slew at TT.
+
+Since then, and not yet through a whole build and sign-off run:
+
+- The lane's port budgets follow what the first routed top took on its side
+  of the partition pins (*Imlay-FRR specification*, "Partition port
+  budgets"): inputs 510 ps, repair events and write completion 600 ps with a
+  minimum of -40 ps, scan 45% of the shift period, and a 20 ps minimum on the
+  table-write and liveness inputs, which come from top registers. The last
+  change removes most of the 655 hold buffers that the lane put on those
+  inputs by its north-west pins, where a rebuild with the other new budgets
+  overflowed in global routing.
+- The lane's global route stage routes every net afresh after repair, since
+  the router's incremental mode stopped once with GRT-0228.
+- The top's clock tree cuts every leaf net wider than 30 um into runs at the
+  same level. On the placed top this took the worst clock-pin slew on
+  placement estimates from 53.7 ps to 38.9 ps (SS); the closure round's 74 ps
+  at TT came from such a leaf, 24 registers over 79 um of the north channel.
+- The top's routed ECO sizes the counter RAMs' clock taps again on the
+  extracted wires, against the top flops' measured mean arrival, for the
+  30 to 40 ps lead window.
+
+A lane build from an empty build folder with these changes was running when
+this was written. The figures below are still those of the earlier builds.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,24 +58,29 @@ from a clean checkout, and `make signoff` has not been run whole.
 | Top hold slack, SS, TT, FF | at least 0 | +0.020, +0.011, +0.003 ns | imlay_frr-closure |
 | Top IR drop | at most 1.2% | 1.18% | imlay_frr-closure |
 | Top clock-pin slew, TT | at most 60 ps | 73.9 ps on 14 pins (open) | imlay_frr-closure |
-| Flat timing, both modes, SS and FF | at least 0 | passes (doc/flat_timing.rst) | `make flat-timing` |
-| Counter RAM clock lead, SS | 30 to 40 ps | 27.2 to 41.2 ps (open) | `make clock-report` |
+| Flat timing, both modes, SS and FF | at least 0 | passes (doc/flat_timing.rst) | `make flat-timing` on the closure build |
+| Counter RAM clock lead, SS | 30 to 40 ps | 27.2 to 41.2 ps (open) | `make clock-report` on the closure build |
 | Skew and insertion across both levels | 100 ps, 595 ps | 73.8 ps, 563.0 ps (flow report, SS) | imlay_frr-closure |
 | Top hold buffers | under 10% | 3.39% | imlay_frr-closure |
+| Lane hold buffers | under 10% | 9.18% | frr_lane-signoff |
+| Partition budgets, four contexts | every budget kept | not run on the closure build (open) | `make budget-report` |
+| IR drop across both levels | at most 2% per rail | not run on the closure build (open) | `make ir-levels` |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; lane 28 of 30 and 18 of 20 | sign-off runs |
 | Coverage | 90% | 99.0% lines, 98.6% branches | `make ci` |
-| Scan shift, four-state | pass | pass | `make scan-shift four-state` |
+| Scan shift, four-state | pass | pass | `make scan-shift four-state` on the closure build |
 
-Open: the top's clock-pin slew, the RAM lead window, the partition budget
-report and the IR sum across both levels (not yet run on the new top, and
-both missed on the first top), the hand-off views in handoff/ (the manifest
-script exists but has not been run on these builds), a clean-checkout
-`make signoff`, and release 1.0. A shared-stage version of the top's scan
-stitch and global route was compared equal on the old inputs but is not yet
-part of main. Survivors left with their reasons: the counter adders' two
-carry bits need over 2^20 events, the chip-enable mutants change outputs only
-while `out_valid` is low, and one lane select bit is dropped by the
-simulator.
+Open, each in signoff/pending where it is a miss: the top's clock-pin slew
+and the RAM lead window until the top is rebuilt with the changes above; the
+partition budget report and the IR sum across both levels, not yet run on a
+build of the present budgets; the hand-off views in handoff/ and their
+[[rebuilt]] entries; a whole `make signoff` from a clean checkout, and
+release 1.0. The lane's grid was not given more IR margin (0.78% of 0.8%).
+The top's scan stitch and global route stages still repeat parts of the
+generic stages (a shared version was compared equal on old inputs in an
+earlier session, and was not kept). Survivors left with their reasons: the
+counter adders' two carry bits need over 2^20 events, the chip-enable mutants
+change outputs only while `out_valid` is low, and one lane select bit is
+dropped by the simulator.
 
 ### RTL freeze
 
@@ -79,34 +107,6 @@ a report, a review finding or a failing test.
   simulation, flat timing, the clock report and the cell figures, each with
   a spoiled input that it fails.
 
-### Open
-
-- The top's whole sign-off run is open (record *imlay_frr on the signed-off
-  lane and its first whole sign-off runs*; rows in signoff/pending):
-  - slack: -0.0066 ns at SS on the functional-mode bound of `scan_out[30]`,
-    from lane 3's chain across the south arm.
-  - ir: see below.
-  - clocks: clock-pin slew 64.9 ps at TT, against 60, on 2 counter registers
-    of lane 3.
-  Every other check passes, drc, lvs, gate-level runs, equivalence and
-  levels among them.
-- Static IR drop at the top: 4.4% on VDD at the counter RAMs in the west arm,
-  against 1.2%. Feeding every M9 strap still gives 2.9%, so the bump pitch
-  of review item R10 is not the cause. The grid below M9 that reaches the
-  RAMs' M4 supply pins needs denser straps.
-- The counter RAMs' clock lead is 35 to 50 ps on the extracted wires at SS,
-  over the 40 ps of review item R11, and the top's registers arrive 14 to 21
-  ps after the partitions' flops at SS, over the plan's 15 ps between top and
-  partitions at global route. The tap chains are tuned on placement
-  estimates alone and need a trim on routed parasitics.
-- Three mutants survive at the top and need better tests: two carry
-  propagate bits of the counter adders (bits 163 and 423 of the prefix tree)
-  and the empty lane mask of a table-write command.
-- The lane's IR drop (0.78%) and the top's flat hold at FF (+1.7 ps) leave
-  little margin.
-- The top's scan stitch and global-route stages repeat parts of the generic
-  stages in flow/scripts and should share them.
-
 ## Using the repository
 
 You need these installed tools: `signoff` (the project's sign-off; only its
@@ -132,7 +132,8 @@ floorplan and scan check (and that check failing on a spoiled database), and
 | `make lane-final`, `make lane-views` | Lane flow to GDS, and its views for the top, one corner a session |
 | `make top-final` | Top flow to GDS, with the lane built first |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then `make own-checks` |
-| `make own-checks` | Scan shift, four-state simulation, flat timing, clock report and cell figures |
+| `make handoff` | Copies the views of the present builds into build/handoff with a manifest, and keeps the text views in handoff/ |
+| `make own-checks` | Scan shift, four-state simulation, flat timing, clock report, partition budget report, cell figures and the IR sum across both levels |
 | `make top-sources` | Copies the top's bump array into signoff/imlay_frr.bumps.toml, the sign-off power sources |
 
 build/ holds every result and is not part of the repository.
