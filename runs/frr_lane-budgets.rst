@@ -49,3 +49,24 @@ The table-write, liveness and reset inputs, driven by top registers at the
 lane's north edge, got a minimum input delay of 20 ps: the clock to output
 and wire of the top's registers. The lane's global route stage routes every
 net afresh after repair and after memory clock sizing, not incrementally.
+
+The clock tree stage's repair placed 2,830 hold buffers (206.3 um2, 5.43% of
+cell area, against 3,271 and 6.22% in the first build). Every global route
+of the build had no overflow: 27.3% of resources for the memory clock sizing
+and 28.0% after the global route stage's repair.
+
+=====================================  ========  ========  ==============
+Global route stage (5_1_grt), SS/FF    Setup     Hold      Hold buffers
+=====================================  ========  ========  ==============
+Before repair, inputs switching        -0.039    +0.013    \-
+After repair, inputs switching         -0.064    +0.014    \-
+After repair, signed-off view          +0.043    +0.014    \-
+FF, after repair, signed-off view      +0.179    +0.002    7.89% of area
+=====================================  ========  ========  ==============
+
+Slacks are in ns. "Inputs switching" leaves scan_en and test_mode free, as
+the flow repairs; the signed-off view holds them as sign-off does. The build
+had reached detailed routing (5_2_route) when this record was written; its
+routed, extracted and signed-off figures are still to come.
+
+.. image:: frr_lane_budgets_placed.png

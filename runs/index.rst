@@ -29,12 +29,16 @@ imlay_frr-signoff, first whole run     sign-off   +0.012      0          +0.003 
 imlay_frr-signoff, after the tree      CTS        +0.014      0          +0.010    \-        \-     3,098
 imlay_frr-signoff, global route        routing    +0.014      0          +0.012    0         \-     3,149
 imlay_frr-signoff, routed              extracted  -0.007      -0.007     +0.004    0         0      3,149
+imlay_frr-closure                      sign-off   +0.011      0          +0.003    0         0      \-
+frr_lane-budgets, hold floor 0         CTS        \-          \-         \-        33        \-     \-
+frr_lane-budgets, 20 ps hold floor     routing    +0.043      0          +0.002    0         \-     3,912
 =====================================  =========  ==========  =========  ========  ========  =====  ==========
 
 Records: *frr_lane placement at 0.941 ns*, *frr_lane
 clock tree, routing and first whole sign-off run*, *frr_lane second route and
 whole sign-off run*,
 *imlay_frr placement at 0.941 ns*, *imlay_frr scan chains, clock tree
-and routing* and *imlay_frr on the signed-off lane and its first whole
-sign-off runs*. The sign-off row's hold figure is the worst over SS, TT and FF,
+and routing* *imlay_frr on the signed-off lane and its first whole
+sign-off runs*, *imlay_frr closure round on the new grid, tap sizing and
+routed ECO* and *frr_lane rebuilt on the budgets of the first routed top*. The sign-off row's hold figure is the worst over SS, TT and FF,
 and those of the top's routing rows over SS and FF.

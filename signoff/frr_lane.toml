@@ -83,3 +83,24 @@ build = '''sed -i "0,/\.SI([^)]*)/s//.SI(1'b0)/" build/frr_lane/6_final.v'''
 command = "python3 scripts/scan_shift.py frr_lane"
 says = "FAIL scan-shift"
 needs = ["build/frr_lane/6_final.v"]
+
+# Hand-off views kept in the repository (make handoff), against the ones just built
+[[rebuilt]]
+committed = "handoff/frr_lane/frr_lane.lef"
+built = "build/frr_lane/frr_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/frr_lane/frr_lane_slow.lib"
+built = "build/frr_lane/frr_lane_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/frr_lane/frr_lane_typical.lib"
+built = "build/frr_lane/frr_lane_typical.lib"
+
+[[rebuilt]]
+committed = "handoff/frr_lane/frr_lane_fast.lib"
+built = "build/frr_lane/frr_lane_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/frr_lane/frr_lane_func.sdc"
+built = "build/frr_lane/6_final.sdc"
