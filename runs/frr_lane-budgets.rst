@@ -65,8 +65,28 @@ FF, after repair, signed-off view      +0.179    +0.002    7.89% of area
 =====================================  ========  ========  ==============
 
 Slacks are in ns. "Inputs switching" leaves scan_en and test_mode free, as
-the flow repairs; the signed-off view holds them as sign-off does. The build
-had reached detailed routing (5_2_route) when this record was written; its
-routed, extracted and signed-off figures are still to come.
+the flow repairs; the signed-off view holds them as sign-off does.
+
+Detailed routing took 30 minutes and ended with 0 markers. The routed ECO
+found nothing to repair on the extracted wires and kept the routed database.
+
+=========================================  ==================  ==================
+Item (flow's final report, extracted)      Signed-off lane     This build
+=========================================  ==================  ==================
+Setup slack, SS                            +0.065 ns           +0.036 ns
+Hold slack, SS and FF                      +0.017, +0.006 ns   +0.008, +0.003 ns
+Hold buffers                               9.18% of area       7.89% of area
+Cells                                      25,308              24,584
+Flop insertion and skew, SS, as written    217 ps, 27 ps       217.0 ps, 22.4 ps
+Memory clock lead, SS, as written          28 to 39 ps         13.1 to 30.6 ps
+=========================================  ==================  ==================
+
+The memory clock lead missed the specification's 30 to 40 ps at SS. The
+global route stage sized the memory taps for 34.9 to 36.5 ps on its own
+routes, and then routed every net afresh; the table memory's clock wire took
+another way, and its lead came out at 13.1 ps once extracted (16.0 ps at FF).
+Sizing on routes that a later full route replaces does not hold. Timing at
+both corners passes with it, and the lead stays under the 40 ps limit of the
+specification's clock budget table.
 
 .. image:: frr_lane_budgets_placed.png
