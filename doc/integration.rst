@@ -10,15 +10,19 @@ the south edge, and clocks, resets, APB, port status and scan enter on the
 west edge. The function is described in *Imlay-FRR specification*, and every
 port and register in *Imlay-FRR interface*.
 
-The design is not signed off. The lane passes sign-off, and the top is routed
-to GDS with its sign-off run open on the items under "Known limitations". The
-views below come from those routed databases.
+The design is not signed off. The lane passes sign-off, and the top's last
+routed build failed its sign-off run on the clock-pin slew alone (see "Known
+limitations"). The lane was rebuilt on new port budgets since that top, and
+the top has not yet been rebuilt on it.
 
 Every figure in these notes names the run that made it. A stage is a stage of
-the flow, such as the top's ``2_4_pins``. The lane's sign-off run is the one of
-record *frr_lane second route and whole sign-off run*, and the top's is the
-second run of record *imlay_frr on the signed-off lane and its first whole
-sign-off runs*. ``make clock-report``, ``make flat-timing`` and ``make
+the flow, such as the top's ``2_4_pins``. Where a row says "Rebuilt lane's
+sign-off run", it is that of record *frr_lane rebuilt on the budgets of the
+first routed top*. Elsewhere the lane's sign-off run is the one of record
+*frr_lane second route and whole sign-off run*, and the top's is the second
+run of record *imlay_frr on the signed-off lane and its first whole sign-off
+runs*; both are older than the rebuilt lane, and their figures stand until
+the top is rebuilt on it. ``make clock-report``, ``make flat-timing`` and ``make
 scan-shift`` are the project's own checks, run on the same builds.
 
 Hand-off views
@@ -263,16 +267,16 @@ The static drop limit of 2% per rail is shared as 0.8% inside a partition and
      - Run
    * - Partition
      - VDD
-     - 0.719% (5.04 mV)
+     - 0.656% (4.59 mV)
      - 0.8%
-     - A clock leaf buffer
-     - Lane sign-off run
+     - A clock buffer, ``clkbuf_5_13__f_clk_regs``
+     - Rebuilt lane's sign-off run
    * - Partition
      - VSS
-     - 0.777% (5.44 mV)
+     - 0.747% (5.23 mV)
      - 0.8%
-     - A clock buffer
-     - Lane sign-off run
+     - The same clock buffer
+     - Rebuilt lane's sign-off run
    * - Top
      - VDD
      - 4.363% (30.5 mV)
@@ -366,20 +370,20 @@ Known limitations
 =========================================  ============================================  ======================
 Limitation                                 Figure                                        Run
 =========================================  ============================================  ======================
-Top sign-off fails on slack                -6.6 ps at SS on the ``func`` bound of one    Top sign-off run
-                                           period on ``scan_out[30]``, from lane 3's
-                                           chain across the south arm
-Top static IR drop over its share          4.36% on VDD, 3.26% on VSS, against 1.2%      Top sign-off run
-Top clock-pin slew over the limit          64.9 ps at TT on 2 of 3,522 pins of           Top sign-off run
-                                           ``u_counters3``, against 60 ps
-Counter RAM clock lead over its window     35.3 to 49.8 ps at SS on extracted wires,     Record *imlay_frr on
-                                           against 30 to 40 ps                           the signed-off lane
-                                                                                         and its first whole
-                                                                                         sign-off runs*
-Top registers late on the partition flops  +20.6 ps at global route and +13.7 ps         Same record
-                                           extracted at SS, against 15 ps
-Little margin left                         Lane IR drop 0.78% against 0.8%, flat hold    Lane sign-off run,
-                                           at FF +1.7 ps in ``func``                     ``make flat-timing``
+Top clock-pin slew over the limit          73.9 ps at TT on 14 of 3,522 pins below one   Record *imlay_frr
+                                           tree leaf over 79 um of the north channel,    closure round on the
+                                           against 60 ps. The tree now splits such       new grid, tap sizing
+                                           leaves; no routed top shows it yet            and routed ECO*
+Counter RAM clock lead outside its window  27.2 to 41.2 ps at SS on extracted wires,     Same record,
+                                           against 30 to 40 ps. The routed ECO now       ``make clock-report``
+                                           sizes the RAM taps on extracted wires
+Partition memory clock lead low            13.1 to 30.6 ps at SS in the rebuilt lane,    Record *frr_lane
+                                           against the specification's 30 to 40 ps.      rebuilt on the budgets
+                                           Timing passes at every corner                 of the first routed
+                                                                                         top*
+Little margin left                         Lane IR drop 0.747% on VSS against 0.8%,      Same record;
+                                           top IR drop 1.18% against 1.2%, top hold at   closure record
+                                           FF +3 ps
 SRAMs have a typical timing view only      They take 10% derate, and paths through       Both sign-off runs
                                            them, their power and the IR drop are
                                            estimates

@@ -18,41 +18,40 @@ top logic with its counter RAMs in the west arm.
 
 The design is not signed off, and release 1.0 is not made.
 
-The last whole sign-off runs are these. The lane gave SIGNOFF PASS on every
-check (build with the flow of commit 1042081, record *frr_lane second route
-and whole sign-off run*). The top, built on that lane with the flow of commit
-970bae7 (record *imlay_frr closure round on the new grid, tap sizing and
-routed ECO*), passed 28 checks, setup and IR drop among them, and failed only
-on ``clocks``, the clock-pin slew at TT.
+The lane gives SIGNOFF PASS on all 30 checks that apply. This build was made
+from an empty build folder by `make lane-views`, with the flow of commit
+626fa6a, which is unchanged up to this README's commit. Its whole sign-off
+run renewed runs/signoff.csv (record *frr_lane rebuilt on the budgets of the
+first routed top*). Its LEF, Liberty and SDC views are kept in handoff/ with
+their manifest, and sign-off's `rebuilt` check compares them with every
+rebuild.
 
-Since then, and not yet through a whole build and sign-off run:
+The top's last whole sign-off run was made on the earlier lane, with the flow
+of commit 970bae7 (record *imlay_frr closure round on the new grid, tap sizing
+and routed ECO*). It passed 28 checks, setup and IR drop among them, and
+failed only on ``clocks``, the clock-pin slew at TT. Since then:
 
-- The lane's port budgets follow what the first routed top took on its side
-  of the partition pins (*Imlay-FRR specification*, "Partition port
-  budgets"): inputs 510 ps, repair events and write completion 600 ps with a
-  minimum of -40 ps, scan 45% of the shift period, and a 20 ps minimum on the
-  table-write and liveness inputs, which come from top registers. The last
-  change removes most of the 655 hold buffers that the lane put on those
-  inputs by its north-west pins, where a rebuild with the other new budgets
-  overflowed in global routing.
-- The lane's global route stage routes every net afresh after repair, since
-  the router's incremental mode stopped once with GRT-0228.
 - The top's clock tree cuts every leaf net wider than 30 um into runs at the
-  same level. On the placed top this took the worst clock-pin slew on
-  placement estimates from 53.7 ps to 38.9 ps (SS); the closure round's 74 ps
-  at TT came from such a leaf, 24 registers over 79 um of the north channel.
+  same level. The closure round's 74 ps at TT came from a leaf that spread 24
+  registers over 79 um of the north channel.
 - The top's routed ECO sizes the counter RAMs' clock taps again on the
-  extracted wires, against the top flops' measured mean arrival, for the
-  30 to 40 ps lead window.
+  extracted wires, against the top flops' measured mean arrival, for the 30
+  to 40 ps lead window.
+- The lane's port budgets follow what the first routed top took on its side
+  of the pins (*Imlay-FRR specification*, "Partition port budgets").
 
-A lane build from an empty build folder with these changes was running when
-this was written. The figures below are still those of the earlier builds.
+A top build on the rebuilt lane with these changes was running when this was
+written, and no figure of it is given here.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | frr_lane-signoff |
-| Lane setup, hold (SS, TT, FF) | at least 0 | +0.065 ns; +0.017, +0.012, +0.006 ns | frr_lane-signoff |
-| Lane IR drop | at most 0.8% | 0.78% | frr_lane-signoff |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | frr_lane-budgets |
+| Lane setup, SS | at least 0 | +0.036 ns (output `rep_bytes[11]`), +0.068 ns inside | frr_lane-budgets |
+| Lane hold, SS, TT, FF | at least 0 | +0.008, +0.009, +0.003 ns | frr_lane-budgets |
+| Lane IR drop, VDD and VSS | at most 0.8% | 0.656%, 0.747% | frr_lane-budgets |
+| Lane clock-pin slew, TT | at most 60 ps | 34.8 ps | frr_lane-budgets |
+| Lane hold buffers | under 10% | 7.89% | frr_lane-budgets (flow report) |
+| Lane memory clock lead, SS | 30 to 40 ps | 13.1 to 30.6 ps (miss, see below) | frr_lane-budgets (flow report) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on clocks only, 28 checks pass | imlay_frr-closure |
 | Top setup slack, SS | at least 0 | +0.011 ns | imlay_frr-closure |
 | Top hold slack, SS, TT, FF | at least 0 | +0.020, +0.011, +0.003 ns | imlay_frr-closure |
@@ -62,25 +61,33 @@ this was written. The figures below are still those of the earlier builds.
 | Counter RAM clock lead, SS | 30 to 40 ps | 27.2 to 41.2 ps (open) | `make clock-report` on the closure build |
 | Skew and insertion across both levels | 100 ps, 595 ps | 73.8 ps, 563.0 ps (flow report, SS) | imlay_frr-closure |
 | Top hold buffers | under 10% | 3.39% | imlay_frr-closure |
-| Lane hold buffers | under 10% | 9.18% | frr_lane-signoff |
-| Partition budgets, four contexts | every budget kept | not run on the closure build (open) | `make budget-report` |
-| IR drop across both levels | at most 2% per rail | not run on the closure build (open) | `make ir-levels` |
+| Partition budgets, four contexts | every budget kept | not run on a build of the present budgets (open) | `make budget-report` |
+| IR drop across both levels | at most 2% per rail | not run on the present builds (open) | `make ir-levels` |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; lane 28 of 30 and 18 of 20 | sign-off runs |
 | Coverage | 90% | 99.0% lines, 98.6% branches | `make ci` |
-| Scan shift, four-state | pass | pass | `make scan-shift four-state` on the closure build |
+| Scan shift | every chain | lane: 8 chains pass on the rebuilt lane; top: pass on the closure build | `make scan-shift` |
+| Four-state | no unknown control output | pass on the closure build | `make four-state` |
 
-Open, each in signoff/pending where it is a miss: the top's clock-pin slew
-and the RAM lead window until the top is rebuilt with the changes above; the
-partition budget report and the IR sum across both levels, not yet run on a
-build of the present budgets; the hand-off views in handoff/ and their
-[[rebuilt]] entries; a whole `make signoff` from a clean checkout, and
-release 1.0. The lane's grid was not given more IR margin (0.78% of 0.8%).
-The top's scan stitch and global route stages still repeat parts of the
-generic stages (a shared version was compared equal on old inputs in an
-earlier session, and was not kept). Survivors left with their reasons: the
-counter adders' two carry bits need over 2^20 events, the chip-enable mutants
-change outputs only while `out_valid` is low, and one lane select bit is
-dropped by the simulator.
+Open, each in signoff/pending where it is a miss:
+
+- The top, until it is built on the rebuilt lane and passes its whole
+  sign-off run: the clock-pin slew and the RAM lead window, and the
+  partition budget report and the IR sum across both levels, which have not
+  been run on builds of the present budgets.
+- The rebuilt lane's memory clock lead is 13.1 to 30.6 ps at SS against the
+  specification's 30 to 40 ps. The global route stage sizes the memory taps
+  on its own routes and then routes every net afresh, and the table memory's
+  clock wire changed (sign-off timing passes at every corner). The sizing
+  needs the routes that detailed routing follows.
+- The lane's grid was not given more IR margin (0.747% of 0.8% on VSS).
+- The top's views in handoff/ and their [[rebuilt]] entries, a whole
+  `make signoff` from a clean checkout, and release 1.0.
+- The top's scan stitch and global route stages still repeat parts of the
+  generic stages. A shared version was compared equal on old inputs in an
+  earlier session, and was not kept.
+- Survivors left with their reasons: the counter adders' two carry bits need
+  over 2^20 events, the chip-enable mutants change outputs only while
+  `out_valid` is low, and one lane select bit is dropped by the simulator.
 
 ### RTL freeze
 
@@ -98,7 +105,8 @@ a report, a review finding or a failing test.
   self-checking testbench in tb/, with vectors generated into tests/cases/.
 - Constraints by mode (`func`, `shift`) for both levels in constraints/.
 - The lane from RTL to GDS, with scan, its clock tree, a routed ECO stage and
-  its views for the top, and its whole sign-off run (SIGNOFF PASS).
+  its views for the top, and its whole sign-off run (SIGNOFF PASS), with its
+  text views in handoff/.
 - The top from RTL to GDS: its own scan chains per clock domain, the trunk and
   H-tree to the four partition clock pins with tap trees for its own
   registers and counter RAMs, routing on M2 to M7 and the GDS merged with the
