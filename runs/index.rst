@@ -32,6 +32,8 @@ imlay_frr-signoff, routed              extracted  -0.007      -0.007     +0.004 
 imlay_frr-closure                      sign-off   +0.011      0          +0.003    0         0      \-
 frr_lane-budgets, hold floor 0         CTS        \-          \-         \-        33        \-     \-
 frr_lane-budgets, 20 ps hold floor     routing    +0.043      0          +0.002    0         \-     3,912
+frr_lane-budgets                       sign-off   +0.036      0          +0.003    0         0      3,912
+imlay_frr-leaves                       routing    +0.009      0          +0.002    0         \-     3,181
 =====================================  =========  ==========  =========  ========  ========  =====  ==========
 
 Records: *frr_lane placement at 0.941 ns*, *frr_lane
@@ -40,5 +42,6 @@ whole sign-off run*,
 *imlay_frr placement at 0.941 ns*, *imlay_frr scan chains, clock tree
 and routing* *imlay_frr on the signed-off lane and its first whole
 sign-off runs*, *imlay_frr closure round on the new grid, tap sizing and
-routed ECO* and *frr_lane rebuilt on the budgets of the first routed top*. The sign-off row's hold figure is the worst over SS, TT and FF,
+routed ECO*, *frr_lane rebuilt on the budgets of the first routed top* and
+*imlay_frr on the rebuilt lane, to global route*. The sign-off row's hold figure is the worst over SS, TT and FF,
 and those of the top's routing rows over SS and FF.

@@ -40,8 +40,13 @@ failed only on ``clocks``, the clock-pin slew at TT. Since then:
 - The lane's port budgets follow what the first routed top took on its side
   of the pins (*Imlay-FRR specification*, "Partition port budgets").
 
-A top build on the rebuilt lane with these changes was running when this was
-written, and no figure of it is given here.
+A top build on the rebuilt lane with these changes was in detailed routing
+when this was written. Its figures up to global route (setup +0.009 ns, hold
++0.018 and +0.002 ns at SS and FF, 0 overflow, skew 64.8 ps, insertion 567.6
+ps) are in record *imlay_frr on the rebuilt lane, to global route*, with two
+findings for the next round: the RAM taps sized on the global route's wires
+moved by up to 7 ps once their buffers were legalized and routed again, and
+one clock gate's tap chain stayed at 68.6 ps of slew at SS.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
