@@ -87,6 +87,11 @@ Open, each in signoff/pending where it is a miss:
 - The lane's grid was not given more IR margin (0.747% of 0.8% on VSS).
 - The top's views in handoff/ and their [[rebuilt]] entries, a whole
   `make signoff` from a clean checkout, and release 1.0.
+- [[fault]] entries for the budget report, the clock report and the IR sum,
+  and for a liveness bit crossed between lanes and a counter RAM clocked
+  behind a clock gate. The patches for the last three and for a lane input
+  budget left without the top's wire are in tests/faults; the configuration
+  does not yet name them, so sign-off's `faults` check does not plant them.
 - The top's scan stitch and global route stages still repeat parts of the
   generic stages. A shared version was compared equal on old inputs in an
   earlier session, and was not kept.
