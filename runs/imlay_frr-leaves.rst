@@ -52,4 +52,8 @@ Two things the global route stage shows, for the next round:
   registers arrive 20.5 ps after the top flops' mean. Its clock gate's clock
   pin is a sign-off clock pin.
 
+Detailed routing (5_2_route, 8 threads) then took 71 minutes and ended with
+0 markers. The routed ECO (5_3_eco) was running when this record was
+written.
+
 .. image:: imlay_frr_leaves_placed.png

@@ -40,8 +40,9 @@ failed only on ``clocks``, the clock-pin slew at TT. Since then:
 - The lane's port budgets follow what the first routed top took on its side
   of the pins (*Imlay-FRR specification*, "Partition port budgets").
 
-A top build on the rebuilt lane with these changes was in detailed routing
-when this was written. Its figures up to global route (setup +0.009 ns, hold
+A top build on the rebuilt lane with these changes had finished detailed
+routing (71 minutes, 0 markers) and was in its routed ECO when this was
+written. Its figures up to global route (setup +0.009 ns, hold
 +0.018 and +0.002 ns at SS and FF, 0 overflow, skew 64.8 ps, insertion 567.6
 ps) are in record *imlay_frr on the rebuilt lane, to global route*, with two
 findings for the next round: the RAM taps sized on the global route's wires
