@@ -5,8 +5,8 @@ The top was built from an empty build folder by ``make top-final`` with the
 flow of commit 626fa6a, on the views of the rebuilt lane (record *frr_lane
 rebuilt on the budgets of the first routed top*). It has the clock tree's
 leaf split and the ECO's RAM tap sizing; neither had been through a top on
-real partition views before. The build was still in detailed routing when
-this record was written, so it holds the figures up to global route only.
+real partition views before. It holds the figures up to global route,
+and the detailed route's outcome.
 
 Trials before the build
 -----------------------
