@@ -68,11 +68,13 @@ sources-check: top-floorplan
 own-checks: scan-shift four-state
 
 # Every level from its RTL to GDS, then sign-off of each level and the project's own checks
+# The top's IR is run alone first: the IR sum across both levels, and its planted fault, read it.
 # Each step runs even when an earlier one fails, and the target fails if any did.
 signoff: lane-views top-final
 	@status=0; \
 	$(MAKE) --no-print-directory sources-check || status=1; \
 	signoff run signoff/frr_lane.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory top-ir || status=1; \
 	signoff run signoff/imlay_frr.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; fi; \

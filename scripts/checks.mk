@@ -7,7 +7,9 @@ CHECKS_OUT ?= $(BUILD)
 FLAT_OUT = $(CHECKS_OUT)/flat
 BUDGET_OUT = $(CHECKS_OUT)/budgets
 FIGURES_SPOILED = $(CHECKS_OUT)/checks/figures_spoiled
-IR_TOP_SIGNOFF ?= $(BUILD)/signoff/imlay_frr
+# The top's IR comes from a run of sign-off's ir check alone, made ahead of the top's whole run,
+# so that the whole run's planted faults read a finished IR run
+IR_TOP_SIGNOFF ?= $(BUILD)/signoff/imlay_frr_ir
 IR_LANE_SIGNOFF ?= $(BUILD)/signoff/frr_lane
 CHECK_ENV = BUILD=$(BUILD) TOP_DIR=$(FIGURES_TOP_DIR) LANE_DIR=$(FIGURES_LANE_DIR)
 CHECK_STA := sta -no_init -no_splash -threads 2 -exit
@@ -32,10 +34,10 @@ done; \
 grep -h '^PASS\|^FAIL' $(addprefix $(2)/$(basename $(notdir $(1)))_,$(addsuffix .log,$(subst :,_,$(3))))
 endef
 
-.PHONY: own-checks flat-timing clock-report cell-figures budget-report ir-levels
+.PHONY: own-checks flat-timing clock-report cell-figures budget-report ir-levels boundary-check top-ir
 .PHONY: flat-timing-spoiled clock-report-spoiled cell-figures-spoiled budget-report-spoiled ir-levels-spoiled
 
-own-checks: flat-timing clock-report cell-figures budget-report ir-levels
+own-checks: flat-timing clock-report cell-figures budget-report ir-levels boundary-check
 
 # Flat timing in both modes, setup at SS and hold at SS and FF, and its document
 flat-timing:
@@ -57,6 +59,14 @@ budget-report:
 	@$(call run_pairs,scripts/budget_report.tcl,$(BUDGET_OUT),func:SS shift:SS func:FF shift:FF); \
 	env $(CHECK_ENV) OUT_DIR=$(BUDGET_OUT) STEP=document $(CHECK_STA) scripts/budget_report.tcl || failed=1; \
 	exit $$failed
+
+# Sign-off's IR analysis of the top alone, into its own folder
+top-ir:
+	signoff run signoff/imlay_frr.toml --only ir -j $(SIGNOFF_CORES) --out $(IR_TOP_SIGNOFF)
+
+# Each partition copy's liveness, table-write and reset inputs come from its own boundary registers
+boundary-check:
+	env NETLIST=$(FIGURES_TOP_DIR)/6_final.v $(CHECK_STA) scripts/boundary_check.tcl
 
 # The top's drop at each partition's supply pins and the partition's own, from both levels' sign-off runs
 ir-levels:
@@ -113,7 +123,7 @@ cell-figures-spoiled:
 # Partition constraints that give the lane inputs only the 380 ps outside the chip must fail every copy
 budget-report-spoiled:
 	@mkdir -p $(FIGURES_SPOILED)/budgets
-	sed 's/^set lane_input_delay 480$$/set lane_input_delay 380/' constraints/frr_lane/func.sdc > $(FIGURES_SPOILED)/lane_func.sdc
+	sed 's/^set lane_input_delay 510$$/set lane_input_delay 380/' constraints/frr_lane/func.sdc > $(FIGURES_SPOILED)/lane_func.sdc
 	@grep -q '^set lane_input_delay 380$$' $(FIGURES_SPOILED)/lane_func.sdc
 	@if env $(CHECK_ENV) OUT_DIR=$(FIGURES_SPOILED)/budgets CORNER=SS MODE=func LANE_SDC=$(FIGURES_SPOILED)/lane_func.sdc \
 	  $(CHECK_STA) scripts/budget_report.tcl > $(FIGURES_SPOILED)/budget_report.log 2>&1; then \

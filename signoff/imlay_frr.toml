@@ -110,3 +110,39 @@ build = "env GOOD_ODB=build/frr_lane/6_final.odb BAD_ODB=build/frr_lane/6_final.
 command = "env TOP_DIR=build/imlay_frr LANE_DIR=build/frr_lane openroad -python -exit scripts/cell_figures.py"
 says = "FAIL cell_figures"
 needs = ["build/imlay_frr/6_final.odb", "build/frr_lane/6_final.odb"]
+
+[[fault]]
+name = "budget_report_lane_inputs"
+patch = "tests/faults/lane_input_budget.patch"
+command = "env CORNER=SS MODE=func sta -no_init -no_splash -threads 2 -exit scripts/budget_report.tcl"
+says = "FAIL budget_report"
+needs = ["build/imlay_frr/6_final.v", "build/imlay_frr/6_final_SS.spef", "build/frr_lane/6_final.v", "build/frr_lane/6_final_SS.spef"]
+
+# The view report then claims 400 ps of partition latency, which the extracted copies do not have
+[[fault]]
+name = "clock_report_view_latency"
+build = '''awk '/as the view is written/ { view = 1 } view && /^ *flops/ && !done { sub(/mean [0-9.]+/, "mean 400.0"); done = 1 } { print }' build/frr_lane/reports/views_clock_SS.txt > build/frr_lane/reports/views_clock_SS.spoiled && mv build/frr_lane/reports/views_clock_SS.spoiled build/frr_lane/reports/views_clock_SS.txt'''
+command = "env CORNER=SS MODE=func sta -no_init -no_splash -threads 2 -exit scripts/clock_report.tcl"
+says = "FAIL clock_report"
+needs = ["build/imlay_frr/6_final.v", "build/imlay_frr/6_final_SS.spef", "build/frr_lane/6_final.v", "build/frr_lane/6_final_SS.spef"]
+
+# The top's voltage file then puts 15 mV on the ground pins of lane 3
+[[fault]]
+name = "ir_levels_lane3_ground"
+build = '''awk -F, -v OFS=, '$1 == "u_lane3" { $6 = "0.015000" } { print }' build/signoff/imlay_frr_ir/ir/VSS.voltage.csv > build/signoff/imlay_frr_ir/ir/VSS.spoiled && mv build/signoff/imlay_frr_ir/ir/VSS.spoiled build/signoff/imlay_frr_ir/ir/VSS.voltage.csv'''
+command = "env TOP_SIGNOFF=build/signoff/imlay_frr_ir LANE_SIGNOFF=build/signoff/frr_lane OUT_DIR=build/checks python3 scripts/ir_levels.py"
+says = "FAIL ir_levels"
+
+# The four liveness copies hold one value, so the bench cannot see a crossed bit: the wiring check must
+[[fault]]
+name = "boundary_live_bit_crossed"
+patch = "tests/faults/live_bit_crossed.patch"
+build = "make top-synth LANE_VIEWS=handoff/frr_lane"
+command = "env NETLIST=build/imlay_frr/1_synth.v sta -no_init -no_splash -exit scripts/boundary_check.tcl"
+says = "FAIL boundary_check"
+
+# The packet count RAM then writes only on the sum gate's cycles
+[[fault]]
+name = "counter_ram_gated_clock"
+patch = "tests/faults/counter_ram_gated_clock.patch"
+fails = "bench"
