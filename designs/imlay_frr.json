@@ -62,6 +62,7 @@
       "+test=repair",
       "+test=counters",
       "+test=carry",
+      "+test=long_counts",
       "+test=apb_reset_write",
       "+test=apb_reset_read",
       "+test=core_reset_write",

@@ -405,7 +405,9 @@ Lane Liberty in ``func`` only              ``scan_en`` is held at 0 and has no a
                                            +22.3 ps at SS and +6.5 ps at FF
 ``shift`` SDC needs the sign-off           It sources the sign-off's ``sdc.tcl`` and     No run
                                            must be read on the routed database
-Three surviving mutants at the top         Two carry-propagate bits of the counter       ``make ci``
-                                           adders and the empty lane mask of a
-                                           table-write command
+One surviving mutant at the top            A carry-propagate bit of lane 2's byte        ``make ci``
+                                           adder, which changes a count only once bits
+                                           17 to 40 are all 1, after at least
+                                           33,522,206 events of 65,599 bytes (34
+                                           million cycles)
 =========================================  ============================================  ======================

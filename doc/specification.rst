@@ -620,5 +620,7 @@ specification and *Imlay-FRR interface* by an author other than the RTL's, and
 it checks every result, count and register read against the project's Python
 reference model. It has at most 12 runs, under 40 s together. One run is a
 sustained workload that measures the throughput of all four lanes and gives
-the switching activity for the power analysis. Every finding of *Imlay-FRR
-design review* names the test or run that covers it.
+the switching activity for the power analysis. The longest run,
+``long_counts``, sends 2^20 repaired headers to one port of every lane, so
+that each packet count carries into bit 20, and takes about 20 s. Every
+finding of *Imlay-FRR design review* names the test or run that covers it.

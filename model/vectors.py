@@ -54,7 +54,8 @@ L_LIVE_CAPTURES = 45
 H_FLIP = 46              # tag = stages of the chain
 T_FLIP = 47
 T_EMPTY = 48
-SECTIONS = 49
+C_LONG = 49              # one event below the packet carry, then at it
+SECTIONS = 50
 
 # Families of headers whose expectation moves with a table rewrite
 FAMILY_NONE = 0
@@ -145,6 +146,9 @@ FLIP_STAGES = 14
 SWEEP_SLOT = 240
 SWEEP_WORD = SWEEP_SLOT // 4
 SWEEP_SLOTS = 128
+
+# Long count run: packet counts carry into bit 20
+LONG_EVENTS = 1 << 20
 
 # Liveness run: ticks fall on edges 200 + 1024k after its start, captures follow each tick
 LIVE_PHASE = 824
@@ -900,6 +904,25 @@ def port_waveform(port):
     return 0, [(late(stagger), 1), (live_tick(5 + stagger) - 100, 0), (live_tick(5 + stagger) + 100, 1), (late(17 + stagger), 0)]
 
 
+def long_counts(builder, base):
+    """The model's count of the carry header's port after LONG_EVENTS - 1 and LONG_EVENTS events."""
+    row = builder.sections[H_CARRY][2]
+    header, group, length = builder.headers[row]
+    live = frr.MASK64 & ~(1 << PORT_CARRY)
+    result = frr.process(base, header, group, length, live)
+    if not result.event or result.event[0] != PORT_CARRY:
+        raise ValueError(f"the carry header is not repaired against port {PORT_CARRY}")
+    counters = frr.RepairCounters()
+    builder.section(C_LONG, len(builder.counts), 2)
+    for _ in range(LONG_EVENTS - 1):
+        counters.event(0, *result.event)
+    builder.counts.append(counters.read(0, PORT_CARRY))
+    counters.event(0, *result.event)
+    builder.counts.append(counters.read(0, PORT_CARRY))
+    packets, nbytes = counters.read(0, PORT_CARRY)
+    print(f"vectors: long count run ends at {packets} packets, {nbytes} bytes on port {PORT_CARRY}")
+
+
 def liveness_run(builder):
     """Port status schedule of the liveness run, the model's flips and its vector at each capture."""
     initial = 0
@@ -969,6 +992,7 @@ def main():
     counter_sweep(builder, tables)
     liveness_run(builder)
     flip_writes(builder, tables)
+    long_counts(builder, tables)
 
     missing = [number for number, entry in enumerate(builder.sections) if entry is None]
     if missing:

@@ -69,7 +69,7 @@ one clock gate's tap chain stayed at 68.6 ps of slew at SS.
 | Top hold buffers | under 10% | 3.39% | imlay_frr-closure |
 | Partition budgets, four contexts | every budget kept | not run on a build of the present budgets (open) | `make budget-report` |
 | IR drop across both levels | at most 2% per rail | not run on the present builds (open) | `make ir-levels` |
-| Mutants | 26 of 30, 14 of 20 | top 28 of 30 and 20 of 20; lane 28 of 30 and 18 of 20 | sign-off runs |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 28 of 30 and 18 of 20 | sign-off runs |
 | Coverage | 90% | 99.0% lines, 98.6% branches | `make ci` |
 | Scan shift | every chain | lane: 8 chains pass on the rebuilt lane; top: pass on the closure build | `make scan-shift` |
 | Four-state | no unknown control output | pass on the closure build | `make four-state` |
@@ -96,9 +96,13 @@ Open, each in signoff/pending where it is a miss:
 - The top's scan stitch and global route stages still repeat parts of the
   generic stages. A shared version was compared equal on old inputs in an
   earlier session, and was not kept.
-- Survivors left with their reasons: the counter adders' two carry bits need
-  over 2^20 events, the chip-enable mutants change outputs only while
-  `out_valid` is low, and one lane select bit is dropped by the simulator.
+- Survivors left with their reasons: one carry bit of lane 2's byte adder
+  changes a count only once its bits 17 to 40 are all 1, which takes at least
+  33.5 million events (34 million cycles, an estimated 10 minutes of
+  simulation), the chip-enable mutants change outputs only while `out_valid`
+  is low, and one lane select bit is dropped by the simulator. The other adder
+  survivor, a packet carry into bit 20, is caught by the bench run
+  `long_counts`.
 
 ### RTL freeze
 
