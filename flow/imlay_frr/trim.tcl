@@ -1,0 +1,120 @@
+# Top RAM clock trim stage
+
+source [file join flow scripts load.tcl]
+source [file join flow scripts figures.tcl]
+source flow/imlay_frr/clock_taps.tcl
+set_thread_count $threads
+load_database 5_3_eco
+set block [ord::get_db_block]
+set reports [file join $build_dir reports]
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set trim_spef [file join $build_dir trim.spef]
+write_spef $trim_spef
+read_spef $trim_spef
+
+# Time the signed-off view at SS
+set ::clock_tree_built 1
+read_constraints -keep_held
+set_propagated_clock [all_clocks]
+set summary [file join $reports trim_summary.txt]
+file delete $summary
+report_corner_slack $summary "routed and extracted, before the trim"
+
+# Collect the tap groups by kind
+set ram_groups {}
+set flop_sinks {}
+foreach net [$block getNets] {
+  if {![regexp {^clock_tap_(.+)$} [$net getName] -> group] || [regexp {_[0-9]+_out$} $group]} {
+    continue
+  }
+  switch -glob $group {
+    apb* {}
+    ram_* {lappend ram_groups $group}
+    default {
+      foreach iterm [clock_sinks $net] {
+        lappend flop_sinks [sta_pin $iterm]
+      }
+    }
+  }
+}
+if {[llength $ram_groups] == 0 || [llength $flop_sinks] == 0} {
+  error "found [llength $ram_groups] RAM taps and [llength $flop_sinks] top flops"
+}
+
+# Measure as the clock report does: midway arrivals, against the top flops' mean
+proc flop_mean {} {
+  global flop_sinks
+  return [mean_of [lmap pin $flop_sinks {clock_arrival $pin}]]
+}
+
+proc group_leads {group reference} {
+  return [lmap iterm [clock_sinks [tap_net $group]] {expr {$reference - [clock_arrival [sta_pin $iterm]]}}]
+}
+
+# Return the same cell in the other threshold flavor, which has the same footprint and pins
+proc other_flavor {master} {
+  set name [$master getName]
+  if {[regsub {_L$} $name _R other] || [regsub {_R$} $name _L other]} {
+    set found [[ord::get_db] findMaster $other]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return ""
+}
+
+# Trim each RAM chain toward the lead's centre by threshold swaps alone
+# The routed ECO aims each chain above the centre, because the full route after
+# it moved RAM arrivals by up to 7 ps. A swap between flavors keeps the footprint
+# and pins, so no wire changes and nothing is placed or routed again.
+set reference [flop_mean]
+set trim_report [file join $reports trim.txt]
+set channel [open $trim_report w]
+puts $channel [format "Top flops mean %.1f ps at SS (midway); lead target %.1f ps" $reference $memory_clock_lead]
+set swaps 0
+foreach group [lsort $ram_groups] {
+  set chain [tap_chain $group]
+  set before [group_leads $group $reference]
+  set error [expr {abs([mean_of $before] - $memory_clock_lead)}]
+  for {set round 0} {$round < [llength $chain]} {incr round} {
+    set best_error $error
+    set best_inst ""
+    foreach inst $chain {
+      set master [$inst getMaster]
+      set other [other_flavor $master]
+      if {$other eq ""} {
+        continue
+      }
+      $inst swapMaster $other
+      set trial [expr {abs([mean_of [group_leads $group $reference]] - $memory_clock_lead)}]
+      if {$trial < $best_error - 0.2} {
+        set best_error $trial
+        set best_inst $inst
+      }
+      $inst swapMaster $master
+    }
+    if {$best_inst eq ""} {
+      break
+    }
+    $best_inst swapMaster [other_flavor [$best_inst getMaster]]
+    set error $best_error
+    incr swaps
+  }
+  set after [group_leads $group $reference]
+  set line [format "%-26s lead %5.1f to %5.1f ps before, %5.1f to %5.1f ps after; chain %s" $group \
+    [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] \
+    [join [lmap inst $chain {regsub {_ASAP7_75t} [[$inst getMaster] getName] {}}] " "]]
+  puts $line
+  puts $channel $line
+}
+puts $channel [format "%d swaps; top flops mean %.1f ps after" $swaps [flop_mean]]
+close $channel
+puts "Trim made $swaps threshold swaps"
+
+report_corner_slack $summary "after the trim"
+file delete $trim_spef
+save_database 5_4_trim
