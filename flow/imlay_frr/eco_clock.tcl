@@ -1,14 +1,16 @@
-# Top routed ECO clock step (sourced by flow/scripts/eco.tcl through ECO_CLOCK_SCRIPT; swaps RAM tap buffers)
+# Top routed ECO clock step
 
-# Sized on the global route's wires, the counter RAMs led the top flops by 27.2
-# to 41.2 ps once extracted, against the 30 to 40 ps window at SS. Here only the
-# RAM chains are sized again, on the extracted wires that the ECO has read, and
-# against the top flops' measured mean arrival. The ECO then legalizes and routes
-# the swapped cells with its own changes.
-# Aim each chain 4 ps above the lead's centre
-# The full route after the ECO moved the RAM arrivals by -7 to +3 ps. The trim stage
-# after it then slows a chain by threshold swaps, which need no new wires.
-set memory_clock_lead [expr {$memory_clock_lead + 4}]
+# Size the counter RAM chains alone, on the extracted wires that the ECO has read
+# The ECO then legalizes and routes the swapped cells with its own changes.
 set tap_sizing_parasitics extracted
 set tap_sizing_kinds ram
+
+# Aim each chain above the lead's centre
+# The full route after the ECO moved the RAM arrivals by -7 to +3 ps, and the trim
+# stage after it slows a chain by threshold swaps, which need no new wires, so the
+# chains start 4 ps high. The partition view's clk pin also loads the tree with
+# 15.8 fF against 11.3 fF extracted, so the top flops read 2.7 ps later here than
+# in the flat clock report, which judges the lead.
+set view_flop_offset 2.7
+set memory_clock_lead [expr {$memory_clock_lead + 4 + $view_flop_offset}]
 source flow/imlay_frr/tap_sizing.tcl

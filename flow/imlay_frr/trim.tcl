@@ -23,21 +23,17 @@ set summary [file join $reports trim_summary.txt]
 file delete $summary
 report_corner_slack $summary "routed and extracted, before the trim"
 
-# Collect the tap groups by kind
+# Collect the RAM taps and every top flop on clk
 set ram_groups {}
-set flop_sinks {}
 foreach net [$block getNets] {
-  if {![regexp {^clock_tap_(.+)$} [$net getName] -> group] || [regexp {_[0-9]+_out$} $group]} {
-    continue
+  if {[regexp {^clock_tap_(ram_.+)$} [$net getName] -> group] && ![regexp {_[0-9]+_out$} $group]} {
+    lappend ram_groups $group
   }
-  switch -glob $group {
-    apb* {}
-    ram_* {lappend ram_groups $group}
-    default {
-      foreach iterm [clock_sinks $net] {
-        lappend flop_sinks [sta_pin $iterm]
-      }
-    }
+}
+set flop_sinks {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![regexp {^(ICG|fakeram|fakeregfile|frr_lane)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend flop_sinks $pin
   }
 }
 if {[llength $ram_groups] == 0 || [llength $flop_sinks] == 0} {
@@ -70,15 +66,20 @@ proc other_flavor {master} {
 # The routed ECO aims each chain above the centre, because the full route after
 # it moved RAM arrivals by up to 7 ps. A swap between flavors keeps the footprint
 # and pins, so no wire changes and nothing is placed or routed again.
+# Take the centre as the flat clock report sees it
+# The partition view's clk pin loads the tree with 15.8 fF against 11.3 fF extracted,
+# so the top flops arrive 2.7 ps later on average here than in the flat run.
+set view_flop_offset 2.7
+set target [expr {$memory_clock_lead + $view_flop_offset}]
 set reference [flop_mean]
 set trim_report [file join $reports trim.txt]
 set channel [open $trim_report w]
-puts $channel [format "Top flops mean %.1f ps at SS (midway); lead target %.1f ps" $reference $memory_clock_lead]
+puts $channel [format "Top flops mean %.1f ps at SS (midway); lead target %.1f ps in this session" $reference $target]
 set swaps 0
 foreach group [lsort $ram_groups] {
   set chain [tap_chain $group]
   set before [group_leads $group $reference]
-  set error [expr {abs([mean_of $before] - $memory_clock_lead)}]
+  set error [expr {abs([mean_of $before] - $target)}]
   for {set round 0} {$round < [llength $chain]} {incr round} {
     set best_error $error
     set best_inst ""
@@ -89,7 +90,7 @@ foreach group [lsort $ram_groups] {
         continue
       }
       $inst swapMaster $other
-      set trial [expr {abs([mean_of [group_leads $group $reference]] - $memory_clock_lead)}]
+      set trial [expr {abs([mean_of [group_leads $group $reference]] - $target)}]
       if {$trial < $best_error - 0.2} {
         set best_error $trial
         set best_inst $inst
