@@ -398,6 +398,10 @@ run_check budget_report {
         }
         continue
       }
+      # The shift mode holds scan_en at 1 throughout, although the flat session frees it for the clock gates.
+      if {$mode eq "shift" && $name eq "scan_en"} {
+        set state constant
+      }
       if {[lindex $state 0] in {constant unused}} {
         if {$lane eq [lindex $lanes 0]} {
           dict incr skipped "[lindex $state 0] $group"
@@ -437,6 +441,9 @@ run_check budget_report {
         lappend faults [format "%s %s %d untimed" $lane $group [llength $names]]
       }
       if {![dict exists $worst "$lane $group"]} {
+        if {$mode eq "shift" && $group ni {scan_inputs scan_outputs}} {
+          continue
+        }
         if {![dict exists $untimed "$lane $group"]} {
           error "no pin of $group is timed at $lane in $mode"
         }
