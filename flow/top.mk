@@ -103,7 +103,7 @@ top-eco: top-route
 
 # The counter RAMs' tap chains trimmed toward the lead's centre by threshold swaps, with no new wires
 top-trim: top-eco
-	@$(TOP_RUN) 5_4_trim "$(TOP_LOAD) $(TOP_SDC) flow/scripts/figures.tcl flow/imlay_frr/clock_taps.tcl \
+	@$(TOP_RUN) 5_4_trim "$(TOP_LOAD) $(TOP_SDC) flow/scripts/figures.tcl flow/scripts/extract.tcl flow/imlay_frr/clock_taps.tcl \
 	  flow/imlay_frr/trim.tcl $(TOP_STAMPS)/5_3_eco" "5_4_trim.odb reports/trim.txt" \
 	  env CORNER=SS $(TOP_OPENROAD) flow/imlay_frr/trim.tcl
 

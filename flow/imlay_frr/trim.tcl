@@ -4,15 +4,14 @@ source [file join flow scripts load.tcl]
 source [file join flow scripts figures.tcl]
 source flow/imlay_frr/clock_taps.tcl
 set_thread_count $threads
-load_database 5_3_eco
-set block [ord::get_db_block]
 set reports [file join $build_dir reports]
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+# Extract the routed wires in a session of their own, which keeps the router's patches here
 set trim_spef [file join $build_dir trim.spef]
-write_spef $trim_spef
+exec env EXTRACT_SOURCE=5_3_eco EXTRACT_SPEF=$trim_spef openroad -exit -no_init -threads $threads \
+  [file join flow scripts extract.tcl] >@ stdout 2>@ stderr
+load_database 5_3_eco
+set block [ord::get_db_block]
 read_spef $trim_spef
 
 # Time the signed-off view at SS
