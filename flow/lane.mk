@@ -77,21 +77,26 @@ lane-cts: lane-place
 	  flow/scripts/memory_sizing.tcl $(LANE_STAMPS)/4_2_repair" \
 	  "4_3_memory.odb" $(LANE_MULTI) flow/scripts/memory_clock.tcl
 
-# Global route with repair and antenna check, detailed route, and an ECO on the extracted wires
+# Global route with repair and antenna check, detailed route, an ECO on the extracted wires
+# that also sizes the memory clock taps, and the memory clock trim
 lane-route: lane-cts
 	@$(LANE_RUN) 5_1_grt "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/global_route.tcl \
 	  flow/scripts/memory_sizing.tcl $(LANE_STAMPS)/4_3_memory" \
 	  "5_1_grt.odb" $(LANE_MULTI) flow/scripts/global_route.tcl
 	@$(LANE_RUN) 5_2_route "$(LANE_LOAD) flow/scripts/route.tcl $(LANE_STAMPS)/5_1_grt" \
 	  "5_2_route.odb" $(LANE_OPENROAD) flow/scripts/route.tcl
-	@$(LANE_RUN) 5_3_eco "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/eco.tcl $(LANE_STAMPS)/5_2_route" \
-	  "5_3_eco.odb" $(LANE_MULTI) flow/scripts/eco.tcl
+	@$(LANE_RUN) 5_3_eco "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/eco.tcl flow/frr_lane/eco_clock.tcl \
+	  $(LANE_STAMPS)/5_2_route" "5_3_eco.odb" \
+	  env ECO_CLOCK_SCRIPT=flow/frr_lane/eco_clock.tcl $(LANE_MULTI) flow/scripts/eco.tcl
+	@$(LANE_RUN) 5_4_trim "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/extract.tcl flow/frr_lane/trim.tcl \
+	  $(LANE_STAMPS)/5_3_eco" "5_4_trim.odb reports/trim.txt" \
+	  env CORNER=SS $(LANE_OPENROAD) flow/frr_lane/trim.tcl
 
 # Fill, extraction and hand-off files, the GDS and the picture
 lane-final: lane-route
-	@$(LANE_RUN) 6_final "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/final.tcl $(LANE_STAMPS)/5_3_eco" \
+	@$(LANE_RUN) 6_final "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/final.tcl $(LANE_STAMPS)/5_4_trim" \
 	  "6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_SS.spef 6_final_TT.spef 6_final_FF.spef" \
-	  env FINAL_SOURCE=5_3_eco $(LANE_MULTI) flow/scripts/final.tcl
+	  env FINAL_SOURCE=5_4_trim $(LANE_MULTI) flow/scripts/final.tcl
 	@$(LANE_RUN) 6_gds "$(LANE_COMMON) flow/scripts/gds.tcl flow/scripts/stream.py $(LANE_STAMPS)/6_final" \
 	  "6_final.gds" $(LANE_OPENROAD) flow/scripts/gds.tcl
 	@$(LANE_RUN) 6_image "$(LANE_LOAD) flow/scripts/final_image.tcl $(LANE_STAMPS)/6_final" \

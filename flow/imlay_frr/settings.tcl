@@ -3,8 +3,10 @@
 set design imlay_frr
 set rtl_files [concat [lsort [glob rtl/common/*.sv]] [lsort [glob rtl/top/*.sv]]]
 set rtl_parameters {}
-# Each lane has its own boundary registers at its clock leaf.
-set keep_registers {u_boundary*}
+# Each lane has its own boundary registers at its clock leaf, and the liveness monitor its own
+# start flop: synthesis would otherwise merge the monitor's flop, which loads the same reset, into
+# one lane's reset register, placed by the monitor far from that lane.
+set keep_registers {u_boundary* u_liveness_monitor.started}
 set macro_masters {fakeregfile_64x64}
 set sdc_files {func constraints/imlay_frr/func.sdc shift constraints/imlay_frr/shift.sdc}
 set flow_mode func

@@ -49,18 +49,6 @@ proc group_leads {group reference} {
   return [lmap iterm [clock_sinks [tap_net $group]] {expr {$reference - [clock_arrival [sta_pin $iterm]]}}]
 }
 
-# Return the same cell in the other threshold flavor, which has the same footprint and pins
-proc other_flavor {master} {
-  set name [$master getName]
-  if {[regsub {_L$} $name _R other] || [regsub {_R$} $name _L other]} {
-    set found [[ord::get_db] findMaster $other]
-    if {$found ne "NULL"} {
-      return $found
-    }
-  }
-  return ""
-}
-
 # Trim each RAM chain toward the lead's centre by threshold swaps alone
 # The routed ECO aims each chain above the centre, because the full route after
 # it moved RAM arrivals by up to 7 ps. A swap between flavors keeps the footprint

@@ -122,3 +122,15 @@ proc report_cell_shares {file label} {
   }
   close $channel
 }
+
+# Return the same cell in the other threshold flavor, which has the same footprint and pins
+proc other_flavor {master} {
+  set name [$master getName]
+  if {[regsub {_L$} $name _R other] || [regsub {_R$} $name _L other]} {
+    set found [[ord::get_db] findMaster $other]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return ""
+}
