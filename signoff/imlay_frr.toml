@@ -147,3 +147,8 @@ says = "FAIL boundary_check"
 name = "counter_ram_gated_clock"
 patch = "tests/faults/counter_ram_gated_clock.patch"
 fails = "bench"
+
+# Hand-off views kept in the repository (make handoff), against the ones just built
+[[rebuilt]]
+committed = "handoff/imlay_frr/imlay_frr_func.sdc"
+built = "build/imlay_frr/6_final.sdc"
