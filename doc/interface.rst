@@ -73,8 +73,17 @@ Port                            Width   Description
 A lane gives one result for every header, in order. The result of a header
 sampled on edge n leaves the output register on edge n + 10 and is sampled by
 the receiver on edge n + 11, so the lane latency is 11 cycles. Every output
-is driven from a register. When ``out_valid`` is low the other outputs are
-undefined. Bytes beyond ``out_bytes`` are zero.
+is driven from a register. Bytes beyond ``out_bytes`` are zero.
+
+An empty input cycle (``in_valid`` low) also passes down the pipeline and
+leaves the output register 11 cycles later with ``out_valid`` low. It reads no
+table, so that the tables take power only for headers and writes. Its outputs
+are formed as a header's would be, from the ``in_header`` and ``in_length`` of
+that cycle and the liveness vector, but with the group word, member word and
+repair list that each table gave the last header before it. ``in_group`` is
+not used, and no repair event is sent. The outputs of an empty cycle are
+undefined when no header has come since power-up, or when a core reset or a
+write to a table falls between that header and the empty cycle.
 
 APB3
 ----

@@ -81,7 +81,9 @@ Stage  Work
 =====  =============================================================================
 
 The three table reads depend on each other and stay in series, so the latency
-is 11 cycles against the 14 allowed.
+is 11 cycles against the 14 allowed. A table is read only for a header or a
+write, and an empty input cycle reads none. What the outputs carry for an
+empty cycle is given in *Imlay-FRR interface*, section "Lane outputs".
 
 The liveness vector reaches stage 6 through three registers: the monitor's
 output register, one top register per lane at that lane's north edge, and the
@@ -622,5 +624,8 @@ reference model. It has at most 12 runs, under 40 s together. One run is a
 sustained workload that measures the throughput of all four lanes and gives
 the switching activity for the power analysis. The longest run,
 ``long_counts``, sends 2^20 repaired headers to one port of every lane, so
-that each packet count carries into bit 20, and takes about 20 s. Every
-finding of *Imlay-FRR design review* names the test or run that covers it.
+that each packet count carries into bit 20, and takes about 20 s. The
+``counters`` run also sends empty cycles behind headers, with inputs that point
+at other slots and another group, and checks what each one leaves on the
+outputs. Every finding of *Imlay-FRR design review* names the test or run that
+covers it.

@@ -141,16 +141,24 @@ class Result:
 
 
 class Decision:
-    """Everything about a header that does not depend on liveness"""
+    """Everything about a header that does not depend on liveness
 
-    def __init__(self, tables, header, group, length):
+    With `last`, the decision of the last header before it, this is an empty
+    cycle: it reads no table and takes the words that each table gave `last`.
+    """
+
+    def __init__(self, tables, header, group, length, last=None):
         self.header = bytes(header)
         self.group = group
         self.length = length
+        self.empty = last is not None
         self.hash = flow_hash(self.header)
-        self.slot_index = select_slot(self.hash, tables.group[group])
-        self.slot = tables.slot(self.slot_index)
-        self.repair = RepairList(tables.repair[self.slot.repair_list])
+        self.group_word = last.group_word if self.empty else tables.group[group]
+        self.slot_index = select_slot(self.hash, self.group_word)
+        self.member_word = last.member_word if self.empty else tables.member[self.slot_index >> 2]
+        self.slot = Slot((self.member_word >> (32 * (self.slot_index & 3))) & 0xFFFFFFFF)
+        self.list_word = last.list_word if self.empty else tables.repair[self.slot.repair_list]
+        self.repair = RepairList(self.list_word)
         self.prefix = encapsulation(tables, self.repair, self.header, length)
 
     def result(self, live_vector):
@@ -162,7 +170,8 @@ class Decision:
             result.repaired = 1
             result.nbytes = len(self.prefix) + 40
             data = self.prefix + self.header
-            result.event = (slot.port, self.length + len(self.prefix))
+            if not self.empty:
+                result.event = (slot.port, self.length + len(self.prefix))
         else:
             result.port = slot.port
             result.next_hop = slot.next_hop
@@ -174,6 +183,11 @@ class Decision:
 
 def process(tables, header, group, length, live_vector):
     return Decision(tables, header, group, length).result(live_vector)
+
+
+def empty_cycle(tables, last, header, length):
+    """Outputs of a cycle without a header, which follows the header of `last`"""
+    return Decision(tables, header, None, length, last)
 
 
 # Commands

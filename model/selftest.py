@@ -138,6 +138,45 @@ def test_tables_and_result(inject):
     check("slot not valid", (result.port, result.next_hop, result.repaired, result.drop, result.event), (7, 0x7777, 0, 1, None))
 
 
+def test_empty_cycle():
+    tables = frr.LaneTables()
+    tables.write(frr.CONFIG, 0, (0x40 << 128) | 0x20010DB8000000000000000000000001)
+    tables.write(frr.GROUP, 1, (8 << 10) | 0)
+    tables.write(frr.GROUP, 2, (1 << 10) | 3)
+
+    # Slots 0 to 7 over member words 0 and 1, each on its own port and list
+    def slot(port, repair_list, next_hop):
+        return (1 << 31) | (port << 24) | (repair_list << 16) | next_hop
+    for word in range(2):
+        fields = [slot(10 + 4 * word + index, 4 * word + index, 0x100 * word + index) for index in range(4)]
+        tables.write(frr.MEMBER, word, sum(field << (32 * index) for index, field in enumerate(fields)))
+    for address in range(8):
+        tables.write(frr.REPAIR, address, ((0xFC000000 + address) << 224) | (2 << 28) | ((40 + address) << 16))
+
+    # Find headers on slot 0 and on slot 5 of group 1
+    rng = random.Random(7)
+    found = {}
+    while len(found) < 2:
+        header = bytes(rng.randrange(256) for _ in range(40))
+        index = frr.Decision(tables, header, 1, 500).slot_index
+        if index in (0, 5):
+            found.setdefault(index, header)
+    last = frr.Decision(tables, found[0], 1, 500)
+
+    # Slot 5 under the held group word is slot 1 of the held member word, with list 0
+    empty = frr.empty_cycle(tables, last, found[5], 700)
+    check("empty cycle slot", (empty.slot_index, empty.slot.port, empty.slot.repair_list), (5, 11, 1))
+    check("empty cycle list", (empty.repair.locator, empty.repair.backup_port), (0xFC000000, 40))
+    result = empty.result(frr.MASK64 & ~(1 << 11))
+    check("empty cycle repaired", (result.port, result.repaired, result.nbytes, result.event), (40, 1, 80, None))
+    check("empty cycle data", result.data[40:80], found[5])
+
+    # The empty cycle ignores its group, and so does one behind another
+    other = frr.Decision(tables, found[5], 2, 700, last)
+    check("empty cycle ignores its group", other.slot_index, 5)
+    check("empty cycle after an empty cycle", frr.Decision(tables, found[0], 2, 1, empty).slot.port, 10)
+
+
 def test_counters():
     counters = frr.RepairCounters()
     counters.event(2, 63, 100)
@@ -221,6 +260,7 @@ def main():
     test_hash()
     test_slot()
     test_tables_and_result(arguments.inject)
+    test_empty_cycle()
     test_counters()
     test_commands()
     test_monitor()

@@ -55,7 +55,12 @@ H_FLIP = 46              # tag = stages of the chain
 T_FLIP = 47
 T_EMPTY = 48
 C_LONG = 49              # one event below the packet carry, then at it
-SECTIONS = 50
+H_EMPTY = 50
+S_EMPTY = 51
+SECTIONS = 52
+
+# A sequence row with this bit set is an empty cycle that carries the inputs of the row below it
+EMPTY_FLAG = 0x8000
 
 # Families of headers whose expectation moves with a table rewrite
 FAMILY_NONE = 0
@@ -96,6 +101,7 @@ GROUP_CARRY = 0x35
 GROUP_X = 0x24
 GROUP_FLIP = 0x26
 GROUP_SWEEP = 0x40
+GROUP_EMPTY = 0x50
 
 # Groups of the workload's slot mix: (base, count), every count bit both set and clear.
 # The small counts reach the faults of weight 2 to 64, which need a product just past
@@ -117,6 +123,7 @@ LIST_A = 0xA0
 LIST_B = 0xB1
 LIST_X = 0xC6
 LIST_Y = 0xD2
+LIST_EMPTY = [0x50, 0x51, 0x52, 0x53]
 LIST_WORK = [0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x40, 0x80,
              0xFE, 0xFD, 0xFB, 0xF7, 0xEF, 0xDF, 0xBF, 0x7F]
 LIST_WORK_COUNTS = [0, 1, 3, 5, 6, 6, 7, 8, 9, 10, 11, 12, 12, 13, 15, 4]
@@ -146,6 +153,10 @@ FLIP_STAGES = 14
 SWEEP_SLOT = 240
 SWEEP_WORD = SWEEP_SLOT // 4
 SWEEP_SLOTS = 128
+
+# Empty cycles: group of slots 400 to 407 in member words 100 and 101
+EMPTY_BASE = 400
+EMPTY_WORDS = [100, 101]
 
 # Long count run: packet counts carry into bit 20
 LONG_EVENTS = 1 << 20
@@ -471,6 +482,7 @@ def build_base(builder):
     }
     for word, fields in words.items():
         builder.write(tables, frr.MEMBER, word, member_word(fields))
+    empty_tables(builder, tables)
 
     # Slot-mix groups and member words; spare bits 31:21 carry noise
     extra = builder.extra
@@ -484,6 +496,68 @@ def build_base(builder):
             fields.append(slot_field(port, address, extra.randrange(1 << 16), int(extra.randrange(10) != 0)))
         builder.write(tables, frr.MEMBER, word, member_word(fields))
     return tables, words
+
+
+def empty_tables(builder, tables):
+    """Group, slots and lists of the empty-cycle sequence, with ports P and Q down.
+
+    Slot 400 + 4w + j is slot j of member word 100 + w. The two words differ in
+    every slot, and so do the four lists, so an empty cycle shows which words it
+    used.
+    """
+    rng = random.Random(SEED + 3)
+    if tables.group[GROUP_EMPTY] or any(tables.member[word] for word in EMPTY_WORDS) or \
+            any(tables.repair[address] for address in LIST_EMPTY):
+        raise ValueError("the empty-cycle entries overlap written ones")
+    for address, (count, backup) in zip(LIST_EMPTY, [(4, 30), (9, 31), (12, 32), (6, 33)]):
+        builder.write(tables, frr.REPAIR, address, list_word(rng, count, backup, 0x5A00 | address))
+    builder.write(tables, frr.GROUP, GROUP_EMPTY, group_word(EMPTY_BASE, 8))
+    first, second, third, fourth = LIST_EMPTY
+    builder.write(tables, frr.MEMBER, EMPTY_WORDS[0], member_word([
+        slot_field(20, first, 0x5000), slot_field(PORT_P, second, 0x5011),
+        slot_field(PORT_Q, third, 0x5022), slot_field(21, fourth, 0x5033, valid=0)]))
+    builder.write(tables, frr.MEMBER, EMPTY_WORDS[1], member_word([
+        slot_field(22, second, 0x5144), slot_field(23, third, 0x5155),
+        slot_field(PORT_P, first, 0x5166, valid=0), slot_field(PORT_Q, fourth, 0x5177)]))
+
+
+def empty_cycles(builder, base):
+    """Headers, each followed by empty cycles whose inputs land on other slots.
+
+    An empty cycle's slot is its own hash scaled by the last header's group word,
+    taken from the last header's member word, with the last header's list. The
+    slots below are where the empty cycle's hash points in the group.
+    """
+    rng = random.Random(SEED + 4)
+    pairs = [(400, [405]), (403, [402]), (404, [401]), (400, [403, 406]), (405, [407]), (406, [400])]
+
+    def header_on(slot):
+        header, length = builder.random_header(rng=rng)
+        # The group's 8 slots take folded-hash bits 15:13
+        header = with_hash16(header, ((slot - EMPTY_BASE) << 13) | rng.randrange(1 << 13))
+        return header, length
+
+    first = len(builder.headers)
+    sequence = []
+    for slot, empty_slots in pairs:
+        header, length = header_on(slot)
+        row = builder.add_header(base, header, GROUP_EMPTY, length)
+        last = builder.expects[row][0]
+        if last.slot_index != slot:
+            raise ValueError("empty-cycle header missed its slot")
+        sequence.append(row)
+        for empty_slot in empty_slots:
+            # The empty cycle names another group, which the lane must not read
+            header, length = header_on(empty_slot)
+            decision = frr.empty_cycle(base, last, header, length)
+            builder.headers.append((header, GROUP_P, length))
+            builder.expects.append([decision, FAMILY_NONE, 0xFFFF])
+            sequence.append(EMPTY_FLAG | (len(builder.headers) - 1))
+    builder.section(H_EMPTY, first, len(builder.headers) - first)
+    sequence += [0xFFFF] * 16
+    builder.section(S_EMPTY, len(builder.sequence), len(sequence))
+    builder.sequence.extend(sequence)
+    print(f"vectors: {len(pairs)} headers with {len(sequence) - len(pairs) - 16} empty cycles behind them")
 
 
 def workload_headers(builder, tables):
@@ -761,13 +835,16 @@ def counter_sequences(builder, base):
 
     def play(sequence):
         for row in sequence:
-            if row == idle:
+            if row == idle or row & EMPTY_FLAG:
                 continue
             header, group, length = builder.headers[row]
             result = frr.process(base, header, group, length, live)
             if result.event:
                 counters.event(0, *result.event)
 
+    # The empty-cycle sequence runs first in the same run, so its events count too
+    number, tag, start, count = builder.sections[S_EMPTY]
+    play(builder.sequence[start:start + count])
     play(r1)
     builder.section(C_R1, len(builder.counts), 2)
     builder.counts += [counters.read(0, PORT_P), counters.read(0, PORT_Q)]
@@ -988,6 +1065,7 @@ def main():
     workload_headers(builder, tables)
     directed(builder, tables, words)
     live_schedule(builder)
+    empty_cycles(builder, tables)
     counter_sequences(builder, tables)
     counter_sweep(builder, tables)
     liveness_run(builder)
