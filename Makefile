@@ -50,7 +50,7 @@ floorplan-check-spoiled: lane-gpl
 	fi
 
 # Continuous integration
-ci: vectors-check model-test test function mutants lane-gpl floorplan-check floorplan-check-spoiled early
+ci: vectors-check model-test test unit-test function mutants lane-gpl floorplan-check floorplan-check-spoiled early
 	@echo "ci: every step passed"
 
 # The top's bump array, written by its bumps stage, is kept in signoff/ as sign-off's power sources

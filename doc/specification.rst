@@ -629,3 +629,9 @@ that each packet count carries into bit 20, and takes about 20 s. The
 at other slots and another group, and checks what each one leaves on the
 outputs. Every finding of *Imlay-FRR design review* names the test or run that
 covers it.
+
+The counter adder has a unit run of its own (``make unit-test``). It adds
+increments to runs of ones that end at every bit and to 4,096 random counts,
+and compares each sum with the 64-bit sum. The bench cannot reach the long
+carries: a carry that passes byte-count bits 17 to 39 needs 2^40 bytes in one
+count, at least 16.8 million repaired headers of 65,599 bytes.

@@ -147,3 +147,10 @@ says = "FAIL boundary_check"
 name = "counter_ram_gated_clock"
 patch = "tests/faults/counter_ram_gated_clock.patch"
 fails = "bench"
+
+# A carry that must pass byte-count bits 17 to 39 needs 2^40 bytes, which no bench run sends
+[[fault]]
+name = "counter_adder_carry"
+patch = "tests/faults/counter_adder_carry.patch"
+command = "make unit-test"
+says = "counter adder: FAIL"
