@@ -405,9 +405,15 @@ Lane Liberty in ``func`` only              ``scan_en`` is held at 0 and has no a
                                            +22.3 ps at SS and +6.5 ps at FF
 ``shift`` SDC needs the sign-off           It sources the sign-off's ``sdc.tcl`` and     No run
                                            must be read on the routed database
-One surviving mutant at the top            A carry-propagate bit of lane 2's byte        ``make ci``
-                                           adder, which changes a count only once bits
-                                           17 to 40 are all 1, after at least
-                                           33,522,206 events of 65,599 bytes (34
-                                           million cycles)
+One surviving mutant at the top            The propagate term of bits 39 and 38 in       ``signoff run --only
+                                           lane 2's byte adder, held at 0. A count       mutants`` at the top,
+                                           changes only when a carry passes bits 17 to   ``make unit-test``
+                                           39, after at least 16,761,104 events of
+                                           65,599 bytes. The adder's unit run catches
+                                           it, outside the check's benches
+One surviving mutant in the lane           Bit 8 of the index that picks the repair      ``signoff run --only
+                                           list index from the member word, inverted.    mutants`` in the lane
+                                           Verilator uses only the seven index bits
+                                           that address the 128-bit word, so the
+                                           mutant reads the same bits as the design
 =========================================  ============================================  ======================

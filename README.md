@@ -69,7 +69,7 @@ one clock gate's tap chain stayed at 68.6 ps of slew at SS.
 | Top hold buffers | under 10% | 3.39% | imlay_frr-closure |
 | Partition budgets, four contexts | every budget kept | not run on a build of the present budgets (open) | `make budget-report` |
 | IR drop across both levels | at most 2% per rail | not run on the present builds (open) | `make ir-levels` |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 28 of 30 and 18 of 20 | sign-off runs |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 29 of 30 and 20 of 20 | `signoff run --only mutants` on both levels, commit fbe8373 |
 | Coverage | 90% | 99.0% lines, 98.6% branches | `make ci` |
 | Scan shift | every chain | lane: 8 chains pass on the rebuilt lane; top: pass on the closure build | `make scan-shift` |
 | Four-state | no unknown control output | pass on the closure build | `make four-state` |
@@ -96,13 +96,15 @@ Open, each in signoff/pending where it is a miss:
 - The top's scan stitch and global route stages still repeat parts of the
   generic stages. A shared version was compared equal on old inputs in an
   earlier session, and was not kept.
-- Survivors left with their reasons: one carry bit of lane 2's byte adder
-  changes a count only once its bits 17 to 40 are all 1, which takes at least
-  33.5 million events (34 million cycles, an estimated 10 minutes of
-  simulation), the chip-enable mutants change outputs only while `out_valid`
-  is low, and one lane select bit is dropped by the simulator. The other adder
-  survivor, a packet carry into bit 20, is caught by the bench run
-  `long_counts`.
+- Two mutants survive sign-off's mutants check. At the top, the propagate
+  term of bits 39 and 38 in lane 2's byte adder changes a count only when a
+  carry passes bits 17 to 39, which needs 2^40 bytes in one count (at least
+  16.8 million repaired headers, minutes of bench time). The adder's unit
+  run, `make unit-test`, catches it, but the check runs only the top's
+  benches. In the lane, bit 8 of the index that picks the repair list index
+  from the member word is inverted, and Verilator uses only the seven index
+  bits that address the 128-bit word, so no bench run can tell the mutant
+  from the design.
 
 ### RTL freeze
 
@@ -143,7 +145,7 @@ The test command, which CI runs, is:
 
 It checks that the generated vectors match their generator, runs the model's
 self-test, the testbench (`make test`, which ends with a line 'N passed, M
-failed'), `signoff run --only lock,design,bench` on both levels with coverage
+failed'), the counter adder's unit run (`make unit-test`), `signoff run --only lock,design,bench` on both levels with coverage
 and mutants at the top, the lane flow through global placement with the
 floorplan and scan check (and that check failing on a spoiled database), and
 `signoff run --early` on the placed lane and the synthesized top.
@@ -152,6 +154,7 @@ floorplan and scan check (and that check failing on a spoiled database), and
 |---|---|
 | `make test` | Builds the bench with Verilator and runs every run of designs/imlay_frr.json |
 | `make vectors` | Regenerates tests/cases from the reference model |
+| `make unit-test` | Runs the counter adder alone on every carry boundary |
 | `make lane-final`, `make lane-views` | Lane flow to GDS, and its views for the top, one corner a session |
 | `make top-final` | Top flow to GDS, with the lane built first |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then `make own-checks` |
