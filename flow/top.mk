@@ -28,7 +28,7 @@ ifeq ($(LANE_VIEWS),$(BUILD)/frr_lane)
 TOP_LANE_TARGET := lane-abstract
 endif
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-trim top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-trim top-boundary top-final
 
 # Synthesis, with each mode's constraints read against the netlist
 top-synth: $(TOP_LANE_TARGET)
@@ -107,11 +107,17 @@ top-trim: top-eco
 	  flow/imlay_frr/trim.tcl $(TOP_STAMPS)/5_3_eco" "5_4_trim.odb reports/trim.txt" \
 	  env CORNER=SS $(TOP_OPENROAD) flow/imlay_frr/trim.tcl
 
+# The registers behind the partitions' top-side inputs swapped to RVT, for the inputs' hold budget at FF
+top-boundary: top-trim
+	@$(TOP_RUN) 5_5_boundary "$(TOP_LOAD) $(TOP_SDC) flow/scripts/figures.tcl flow/scripts/extract.tcl \
+	  flow/imlay_frr/boundary_swap.tcl $(TOP_STAMPS)/5_4_trim" "5_5_boundary.odb reports/boundary_swaps.txt" \
+	  env CORNER=SS $(TOP_OPENROAD) flow/imlay_frr/boundary_swap.tcl
+
 # Fill, extraction and hand-off files, the extracted clock report, the merged GDS and the picture
-top-final: top-trim
+top-final: top-boundary
 	@$(TOP_RUN) 6_final "$(TOP_SHARED_LOAD) $(TOP_SDC) flow/scripts/figures.tcl flow/scripts/final.tcl \
-	  $(TOP_STAMPS)/5_4_trim" "6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_SS.spef 6_final_TT.spef 6_final_FF.spef" \
-	  env SHARED_STAGE=flow/scripts/final.tcl FINAL_SOURCE=5_4_trim $(TOP_SHARED_MULTI)
+	  $(TOP_STAMPS)/5_5_boundary" "6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_SS.spef 6_final_TT.spef 6_final_FF.spef" \
+	  env SHARED_STAGE=flow/scripts/final.tcl FINAL_SOURCE=5_5_boundary $(TOP_SHARED_MULTI)
 	$(call TOP_CLOCK_REPORT,6_final,extracted,6_final)
 	@$(TOP_RUN) 6_gds "$(TOP_COMMON) flow/imlay_frr/gds.tcl flow/imlay_frr/merge_gds.py flow/scripts/stream.py \
 	  $(LANE_VIEWS)/6_final.gds $(TOP_STAMPS)/6_final" "6_final.gds" $(TOP_OPENROAD) flow/imlay_frr/gds.tcl

@@ -1,0 +1,122 @@
+# Top boundary register swap stage
+
+source [file join flow scripts load.tcl]
+source [file join flow scripts figures.tcl]
+set_thread_count $threads
+set reports [file join $build_dir reports]
+
+# Extract the routed wires in a session of their own, which keeps the router's patches here
+set swap_spef [file join $build_dir boundary.spef]
+exec env EXTRACT_SOURCE=5_4_trim EXTRACT_SPEF=$swap_spef openroad -exit -no_init -threads $threads \
+  [file join flow scripts extract.tcl] >@ stdout 2>@ stderr
+load_database 5_4_trim
+set block [ord::get_db_block]
+read_spef $swap_spef
+
+# Time the signed-off view at SS
+set ::clock_tree_built 1
+read_constraints -keep_held
+set_propagated_clock [all_clocks]
+set summary [file join $reports boundary_summary.txt]
+file delete $summary
+report_corner_slack $summary "routed and extracted, before the swap"
+
+# Return the register that drives a net through buffers and inverters, or ""
+proc driving_register {net} {
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    set name [[$driver getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $name]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB)} $name]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Collect the registers behind the partition inputs that the top's registers drive
+set boundary_register_ports {live_vector* tw_valid tw_target* tw_address* tw_data* rst_n}
+set registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set port [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set matched 0
+    foreach pattern $boundary_register_ports {
+      if {[string match $pattern $port]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set register [driving_register [$iterm getNet]]
+    if {$register eq ""} {
+      error "no register drives [$inst getName]/$port through buffers alone"
+    }
+    dict set registers [$register getName] $register
+  }
+}
+puts "Found [dict size $registers] registers behind the partitions' top-side inputs"
+
+# Swap every LVT one for its RVT twin
+# The lane's budgets ask these inputs to change no earlier than 20 ps after the
+# lane's mean clock at FF. Their wire is short, so LVT registers left some pins
+# 0.1 to 1.7 ps early in the flat budget report. RVT has the same footprint and
+# pins, so no wire changes.
+set swapped {}
+dict for {name register} $registers {
+  set master [$register getMaster]
+  if {![string match *_L [$master getName]]} {
+    continue
+  }
+  set other [other_flavor $master]
+  if {$other eq ""} {
+    error "no RVT twin of [$master getName]"
+  }
+  $register swapMaster $other
+  lappend swapped $register
+}
+sta::worst_slack_cmd max
+
+# Put back any register whose own paths then fall below the setup margin (ps)
+set boundary_swap_setup_margin 5
+proc setup_slack {inst} {
+  set least ""
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    foreach edge {rise fall} {
+      set slack [get_property $pin slack_max_$edge]
+      if {[string is double -strict $slack] && abs($slack) < 1e20 && ($least eq "" || $slack < $least)} {
+        set least $slack
+      }
+    }
+  }
+  return $least
+}
+set restored 0
+foreach register $swapped {
+  set slack [setup_slack $register]
+  if {$slack ne "" && $slack < $boundary_swap_setup_margin} {
+    $register swapMaster [other_flavor [$register getMaster]]
+    incr restored
+  }
+}
+
+set report_file [file join $reports boundary_swaps.txt]
+set channel [open $report_file w]
+puts $channel [format "%d registers behind the partitions' top-side inputs, %d swapped to RVT, %d put back for setup" \
+  [dict size $registers] [llength $swapped] $restored]
+close $channel
+puts "Swapped [expr {[llength $swapped] - $restored}] boundary registers to RVT, put back $restored"
+
+report_corner_slack $summary "after the swap"
+file delete $swap_spef
+save_database 5_5_boundary
