@@ -132,7 +132,7 @@ name = "ir_levels_lane3_ground"
 build = '''awk -F, -v OFS=, '$1 == "u_lane3" { $6 = "0.015000" } { print }' build/signoff/imlay_frr_ir/ir/VSS.voltage.csv > build/signoff/imlay_frr_ir/ir/VSS.spoiled && mv build/signoff/imlay_frr_ir/ir/VSS.spoiled build/signoff/imlay_frr_ir/ir/VSS.voltage.csv'''
 command = "env TOP_SIGNOFF=build/signoff/imlay_frr_ir LANE_SIGNOFF=build/signoff/frr_lane OUT_DIR=build/checks python3 scripts/ir_levels.py"
 says = "FAIL ir_levels"
-needs = ["build/signoff/imlay_frr_ir/report.json", "build/signoff/imlay_frr_ir/ir/VDD.log", "build/signoff/imlay_frr_ir/ir/VDD.voltage.csv", "build/signoff/imlay_frr_ir/ir/VSS.log", "build/signoff/imlay_frr_ir/ir/VSS.voltage.csv", "build/signoff/frr_lane/report.json", "build/signoff/frr_lane/ir/VDD.log", "build/signoff/frr_lane/ir/VDD.voltage.csv", "build/signoff/frr_lane/ir/VSS.log", "build/signoff/frr_lane/ir/VSS.voltage.csv"]
+needs = ["build/signoff/imlay_frr_ir/report.json", "build/signoff/imlay_frr_ir/ir/VDD.tcl", "build/signoff/imlay_frr_ir/ir/VDD.voltage.csv", "build/signoff/imlay_frr_ir/ir/VSS.tcl", "build/signoff/imlay_frr_ir/ir/VSS.voltage.csv", "build/signoff/frr_lane/report.json", "build/signoff/frr_lane/ir/VDD.tcl", "build/signoff/frr_lane/ir/VDD.voltage.csv", "build/signoff/frr_lane/ir/VSS.tcl", "build/signoff/frr_lane/ir/VSS.voltage.csv"]
 
 # The four liveness copies hold one value, so the bench cannot see a crossed bit: the wiring check must
 [[fault]]

@@ -40,6 +40,7 @@ proc driving_register {net} {
 # Collect the registers behind the partition inputs that the top's registers drive
 set boundary_register_ports {live_vector* tw_valid tw_target* tw_address* tw_data* rst_n}
 set registers {}
+set register_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $lane_master} {
     continue
@@ -63,7 +64,29 @@ foreach inst [$block getInsts] {
       error "no register drives [$inst getName]/$port through buffers alone"
     }
     dict set registers [$register getName] $register
+    dict lappend register_pins [$register getName] "[$inst getName]/$port"
   }
+}
+
+# Return the latest late arrival (ps) at a register's partition pins
+proc latest_arrival {name} {
+  global register_pins
+  set latest ""
+  foreach pin_name [dict get $register_pins $name] {
+    set pin [get_pins $pin_name]
+    foreach edge {rise fall} {
+      set time [get_property $pin arrival_max_$edge]
+      if {[string is double -strict $time] && abs($time) < 1e20 && ($latest eq "" || $time > $latest)} {
+        set latest $time
+      }
+    }
+  }
+  return $latest
+}
+sta::worst_slack_cmd max
+set arrivals_before {}
+dict for {name register} $registers {
+  dict set arrivals_before $name [latest_arrival $name]
 }
 puts "Found [dict size $registers] registers behind the partitions' top-side inputs"
 
@@ -87,8 +110,12 @@ dict for {name register} $registers {
 }
 sta::worst_slack_cmd max
 
-# Put back any register whose own paths then fall below the setup margin (ps)
+# Put back any register whose own paths then fall below the setup margin (ps), or
+# whose partition pins it then reaches more than the slowdown (ps) later at SS
+# A register that drives a long wire is slowed most, and its wire keeps it clear of
+# the hold budget anyway. A first run of this stage put 51.6 ps on one input of lane 3.
 set boundary_swap_setup_margin 5
+set boundary_swap_slowdown 20
 proc setup_slack {inst} {
   set least ""
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
@@ -102,18 +129,24 @@ proc setup_slack {inst} {
   return $least
 }
 set restored 0
+set slowest 0
 foreach register $swapped {
+  set name [$register getName]
   set slack [setup_slack $register]
-  if {$slack ne "" && $slack < $boundary_swap_setup_margin} {
+  set slowdown [expr {[latest_arrival $name] - [dict get $arrivals_before $name]}]
+  if {($slack ne "" && $slack < $boundary_swap_setup_margin) || $slowdown > $boundary_swap_slowdown} {
     $register swapMaster [other_flavor [$register getMaster]]
     incr restored
+  } elseif {$slowdown > $slowest} {
+    set slowest $slowdown
   }
 }
 
 set report_file [file join $reports boundary_swaps.txt]
 set channel [open $report_file w]
-puts $channel [format "%d registers behind the partitions' top-side inputs, %d swapped to RVT, %d put back for setup" \
+puts $channel [format "%d registers behind the partitions' top-side inputs, %d swapped to RVT, %d put back" \
   [dict size $registers] [llength $swapped] $restored]
+puts $channel [format "Largest slowdown at SS of a kept swap: %.1f ps at its partition pins" $slowest]
 close $channel
 puts "Swapped [expr {[llength $swapped] - $restored}] boundary registers to RVT, put back $restored"
 
