@@ -112,10 +112,11 @@ sta::worst_slack_cmd max
 
 # Put back any register whose own paths then fall below the setup margin (ps), or
 # whose partition pins it then reaches more than the slowdown (ps) later at SS
-# A register that drives a long wire is slowed most, and its wire keeps it clear of
-# the hold budget anyway. A first run of this stage put 51.6 ps on one input of lane 3.
+# The swap costs 28 to 35 ps at SS for 6.5 ps at FF. A register that drives a long
+# wire is slowed more, up to 51.6 ps on one input of lane 3, and its wire keeps it
+# clear of the hold budget anyway.
 set boundary_swap_setup_margin 5
-set boundary_swap_slowdown 20
+set boundary_swap_slowdown 35
 proc setup_slack {inst} {
   set least ""
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
