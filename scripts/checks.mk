@@ -11,6 +11,7 @@ FIGURES_SPOILED = $(CHECKS_OUT)/checks/figures_spoiled
 # so that the whole run's planted faults read a finished IR run
 IR_TOP_SIGNOFF ?= $(BUILD)/signoff/imlay_frr_ir
 IR_LANE_SIGNOFF ?= $(BUILD)/signoff/frr_lane
+IR_INPUTS = $(BUILD)/checks/ir_inputs
 CHECK_ENV = BUILD=$(BUILD) TOP_DIR=$(FIGURES_TOP_DIR) LANE_DIR=$(FIGURES_LANE_DIR)
 CHECK_STA := sta -no_init -no_splash -threads 2 -exit
 CHECK_ODB := openroad -python -exit
@@ -34,7 +35,7 @@ done; \
 grep -h '^PASS\|^FAIL' $(addprefix $(2)/$(basename $(notdir $(1)))_,$(addsuffix .log,$(subst :,_,$(3))))
 endef
 
-.PHONY: own-checks flat-timing clock-report cell-figures budget-report ir-levels boundary-check top-ir
+.PHONY: own-checks flat-timing clock-report cell-figures budget-report ir-levels boundary-check top-ir ir-inputs
 .PHONY: flat-timing-spoiled clock-report-spoiled cell-figures-spoiled budget-report-spoiled ir-levels-spoiled
 
 own-checks: flat-timing clock-report cell-figures budget-report ir-levels boundary-check
@@ -63,15 +64,26 @@ budget-report:
 # Sign-off's IR analysis of the top alone, into its own folder
 top-ir:
 	signoff run signoff/imlay_frr.toml --only ir -j $(SIGNOFF_CORES) --out $(IR_TOP_SIGNOFF)
+	@$(MAKE) --no-print-directory ir-inputs
+
+# Copy both IR runs' reports and voltage files into a folder of the project's own
+# Sign-off's copies of the project for its planted faults leave the files of its own
+# runs out, apart from their reports, so the IR sum and its fault read these copies.
+ir-inputs:
+	@mkdir -p $(IR_INPUTS)/top/ir $(IR_INPUTS)/lane/ir
+	cp $(IR_TOP_SIGNOFF)/report.json $(IR_INPUTS)/top/
+	cp $(IR_TOP_SIGNOFF)/ir/VDD.voltage.csv $(IR_TOP_SIGNOFF)/ir/VSS.voltage.csv $(IR_INPUTS)/top/ir/
+	cp $(IR_LANE_SIGNOFF)/report.json $(IR_INPUTS)/lane/
+	cp $(IR_LANE_SIGNOFF)/ir/VDD.voltage.csv $(IR_LANE_SIGNOFF)/ir/VSS.voltage.csv $(IR_INPUTS)/lane/ir/
 
 # Each partition copy's liveness, table-write and reset inputs come from its own boundary registers
 boundary-check:
 	env NETLIST=$(FIGURES_TOP_DIR)/6_final.v $(CHECK_STA) scripts/boundary_check.tcl
 
 # The top's drop at each partition's supply pins and the partition's own, from both levels' sign-off runs
-ir-levels:
+ir-levels: ir-inputs
 	@mkdir -p $(CHECKS_OUT)/checks
-	TOP_SIGNOFF=$(IR_TOP_SIGNOFF) LANE_SIGNOFF=$(IR_LANE_SIGNOFF) OUT_DIR=$(CHECKS_OUT)/checks python3 scripts/ir_levels.py
+	TOP_SIGNOFF=$(IR_INPUTS)/top LANE_SIGNOFF=$(IR_INPUTS)/lane OUT_DIR=$(CHECKS_OUT)/checks python3 scripts/ir_levels.py
 
 # Hold buffers, SLVT share and utilization of both levels
 cell-figures:
@@ -135,15 +147,15 @@ budget-report-spoiled:
 	fi
 
 # A top voltage file that puts 15 mV on the ground pins of lane 3 must fail that rail
-ir-levels-spoiled:
+ir-levels-spoiled: ir-inputs
 	@rm -rf $(FIGURES_SPOILED)/ir_top
 	@mkdir -p $(FIGURES_SPOILED)/ir_top/ir
-	cp $(IR_TOP_SIGNOFF)/report.json $(FIGURES_SPOILED)/ir_top/
-	cp $(IR_TOP_SIGNOFF)/ir/VDD.voltage.csv $(IR_TOP_SIGNOFF)/ir/VDD.log $(IR_TOP_SIGNOFF)/ir/VSS.log $(FIGURES_SPOILED)/ir_top/ir/
-	awk -F, -v OFS=, '$$1 == "u_lane3" { $$6 = "0.015000" } { print }' $(IR_TOP_SIGNOFF)/ir/VSS.voltage.csv \
+	cp $(IR_INPUTS)/top/report.json $(FIGURES_SPOILED)/ir_top/
+	cp $(IR_INPUTS)/top/ir/VDD.voltage.csv $(FIGURES_SPOILED)/ir_top/ir/
+	awk -F, -v OFS=, '$$1 == "u_lane3" { $$6 = "0.015000" } { print }' $(IR_INPUTS)/top/ir/VSS.voltage.csv \
 	  > $(FIGURES_SPOILED)/ir_top/ir/VSS.voltage.csv
 	@grep -q '^u_lane3,VSS,.*,0.015000$$' $(FIGURES_SPOILED)/ir_top/ir/VSS.voltage.csv
-	@if TOP_SIGNOFF=$(FIGURES_SPOILED)/ir_top LANE_SIGNOFF=$(IR_LANE_SIGNOFF) OUT_DIR=$(FIGURES_SPOILED)/ir_top \
+	@if TOP_SIGNOFF=$(FIGURES_SPOILED)/ir_top LANE_SIGNOFF=$(IR_INPUTS)/lane OUT_DIR=$(FIGURES_SPOILED)/ir_top \
 	  python3 scripts/ir_levels.py > $(FIGURES_SPOILED)/ir_levels.log 2>&1; then \
 	  echo "ir-levels-spoiled: the spoiled voltages passed"; exit 1; \
 	elif grep '^FAIL ir_levels: .*u_lane3 VSS' $(FIGURES_SPOILED)/ir_levels.log; then \

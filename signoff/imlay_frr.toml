@@ -129,10 +129,10 @@ needs = ["build/imlay_frr/6_final.v", "build/imlay_frr/6_final_SS.spef", "build/
 # The top's voltage file then puts 15 mV on the ground pins of lane 3
 [[fault]]
 name = "ir_levels_lane3_ground"
-build = '''awk -F, -v OFS=, '$1 == "u_lane3" { $6 = "0.015000" } { print }' build/signoff/imlay_frr_ir/ir/VSS.voltage.csv > build/signoff/imlay_frr_ir/ir/VSS.spoiled && mv build/signoff/imlay_frr_ir/ir/VSS.spoiled build/signoff/imlay_frr_ir/ir/VSS.voltage.csv'''
-command = "env TOP_SIGNOFF=build/signoff/imlay_frr_ir LANE_SIGNOFF=build/signoff/frr_lane OUT_DIR=build/checks python3 scripts/ir_levels.py"
+build = '''awk -F, -v OFS=, '$1 == "u_lane3" { $6 = "0.015000" } { print }' build/checks/ir_inputs/top/ir/VSS.voltage.csv > build/checks/ir_inputs/top/ir/VSS.spoiled && mv build/checks/ir_inputs/top/ir/VSS.spoiled build/checks/ir_inputs/top/ir/VSS.voltage.csv'''
+command = "env TOP_SIGNOFF=build/checks/ir_inputs/top LANE_SIGNOFF=build/checks/ir_inputs/lane OUT_DIR=build/checks python3 scripts/ir_levels.py"
 says = "FAIL ir_levels"
-needs = ["build/signoff/imlay_frr_ir/report.json", "build/signoff/imlay_frr_ir/ir/VDD.tcl", "build/signoff/imlay_frr_ir/ir/VDD.voltage.csv", "build/signoff/imlay_frr_ir/ir/VSS.tcl", "build/signoff/imlay_frr_ir/ir/VSS.voltage.csv", "build/signoff/frr_lane/report.json", "build/signoff/frr_lane/ir/VDD.tcl", "build/signoff/frr_lane/ir/VDD.voltage.csv", "build/signoff/frr_lane/ir/VSS.tcl", "build/signoff/frr_lane/ir/VSS.voltage.csv"]
+needs = ["build/checks/ir_inputs/top/report.json", "build/checks/ir_inputs/top/ir/VDD.voltage.csv", "build/checks/ir_inputs/top/ir/VSS.voltage.csv", "build/checks/ir_inputs/lane/report.json", "build/checks/ir_inputs/lane/ir/VDD.voltage.csv", "build/checks/ir_inputs/lane/ir/VSS.voltage.csv"]
 
 # The four liveness copies hold one value, so the bench cannot see a crossed bit: the wiring check must
 [[fault]]
