@@ -146,15 +146,13 @@ budget-report-spoiled:
 	  grep '^FAIL' $(FIGURES_SPOILED)/budget_report.log; echo "budget-report-spoiled: failed for another reason"; exit 1; \
 	fi
 
-# A top voltage file that puts 15 mV on the ground pins of lane 3 must fail that rail
+# A top IR run that puts 15 mV on the ground pins of lane 3 must fail that rail
 ir-levels-spoiled: ir-inputs
 	@rm -rf $(FIGURES_SPOILED)/ir_top
 	@mkdir -p $(FIGURES_SPOILED)/ir_top/ir
 	cp $(IR_INPUTS)/top/report.json $(FIGURES_SPOILED)/ir_top/
-	cp $(IR_INPUTS)/top/ir/VDD.voltage.csv $(FIGURES_SPOILED)/ir_top/ir/
-	awk -F, -v OFS=, '$$1 == "u_lane3" { $$6 = "0.015000" } { print }' $(IR_INPUTS)/top/ir/VSS.voltage.csv \
-	  > $(FIGURES_SPOILED)/ir_top/ir/VSS.voltage.csv
-	@grep -q '^u_lane3,VSS,.*,0.015000$$' $(FIGURES_SPOILED)/ir_top/ir/VSS.voltage.csv
+	cp $(IR_INPUTS)/top/ir/VDD.voltage.csv $(IR_INPUTS)/top/ir/VSS.voltage.csv $(FIGURES_SPOILED)/ir_top/ir/
+	python3 scripts/spoil_ir.py $(FIGURES_SPOILED)/ir_top
 	@if TOP_SIGNOFF=$(FIGURES_SPOILED)/ir_top LANE_SIGNOFF=$(IR_INPUTS)/lane OUT_DIR=$(FIGURES_SPOILED)/ir_top \
 	  python3 scripts/ir_levels.py > $(FIGURES_SPOILED)/ir_levels.log 2>&1; then \
 	  echo "ir-levels-spoiled: the spoiled voltages passed"; exit 1; \

@@ -126,12 +126,12 @@ command = "env CORNER=SS MODE=func sta -no_init -no_splash -threads 2 -exit scri
 says = "FAIL clock_report"
 needs = ["build/imlay_frr/6_final.v", "build/imlay_frr/6_final_SS.spef", "build/frr_lane/6_final.v", "build/frr_lane/6_final_SS.spef"]
 
-# The top's voltage file then puts 15 mV on the ground pins of lane 3
+# The top's IR run then puts 15 mV on the ground pins of lane 3
 [[fault]]
 name = "ir_levels_lane3_ground"
-build = '''awk -F, -v OFS=, '$1 == "u_lane3" { $6 = "0.015000" } { print }' build/checks/ir_inputs/top/ir/VSS.voltage.csv > build/checks/ir_inputs/top/ir/VSS.spoiled && mv build/checks/ir_inputs/top/ir/VSS.spoiled build/checks/ir_inputs/top/ir/VSS.voltage.csv'''
+build = "python3 scripts/spoil_ir.py build/checks/ir_inputs/top"
 command = "env TOP_SIGNOFF=build/checks/ir_inputs/top LANE_SIGNOFF=build/checks/ir_inputs/lane OUT_DIR=build/checks python3 scripts/ir_levels.py"
-says = "FAIL ir_levels"
+says = "FAIL ir_levels: over 2.0% across both levels: u_lane3 VSS"
 needs = ["build/checks/ir_inputs/top/report.json", "build/checks/ir_inputs/top/ir/VDD.voltage.csv", "build/checks/ir_inputs/top/ir/VSS.voltage.csv", "build/checks/ir_inputs/lane/report.json", "build/checks/ir_inputs/lane/ir/VDD.voltage.csv", "build/checks/ir_inputs/lane/ir/VSS.voltage.csv"]
 
 # The four liveness copies hold one value, so the bench cannot see a crossed bit: the wiring check must
