@@ -129,11 +129,12 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
      - Minor
      - Bumps over the west arm at most 40 um apart.
      - ``signoff`` IR check at the top with the bump array as sources
-     - Bumps are 32.4 um apart on each rail. The top's IR run with the bumps
-       as sources reads 4.36% on VDD and 3.26% on VSS at the counter RAMs in
-       the north-west of the west arm, over the 1.2% share. Fed at every M9
-       strap it still reads 2.87%, so the bump pitch is not the cause: the
-       drop lies in the grid below M9 that reaches the RAMs' M4 pins. Open.
+     - Bumps are 32.4 um apart on each rail. With the grid over the counter
+       RAMs redesigned for the arm's measured density (M5 straps at the RAM
+       pins' pitch, M6 and M7 every 2.16 um, the mesh every 5.4 um), the top's
+       IR run with the bumps as sources reads 1.176% on VDD and 0.806% on VSS
+       (record *Clean build of both levels, and the boundary register swap*).
+       Across both levels the sum is 1.397% against 2%.
    * - R11
      - The counter RAMs' 624 timed inputs need about 36 ps of hold each at FF,
        about 1,900 buffers, which with scan shift can reach the 10% hold-buffer
@@ -142,12 +143,12 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
      - The counter RAMs are clocked 30 to 40 ps early, as the partitions' SRAMs
        are.
      - The project's hold-buffer area script after hold repair, at each level
-     - The lane clocks its memories 33.5 to 37.2 ps early (late arrivals at
-       SS), and its hold buffers are 9.18% of cell area. At the top, the
-       counter RAMs lead the top flops by 34 to 37 ps after the tree, but by
-       35 to 50 ps on the extracted wires at SS, since their tap chains are
-       tuned on placement estimates alone. The top's hold buffers are 3.34%
-       of cell area. The lead window is open at the top.
+     - At the top, the routed ECO sizes the counter RAMs' tap chains on the
+       extracted wires and a trim stage follows, and the flat clock report
+       gives 30.6 to 36.7 ps of lead at SS. The top's hold buffers are 4.08%
+       of cell area and the lane's 7.89%. The lane's member table leads by
+       27.3 ps at SS in the same build, which is open (record *frr_lane
+       memory clock lead on extracted wires*).
 
    * - R12
      - With port delays counted from the ideal edge, an output register clocked

@@ -10,20 +10,13 @@ the south edge, and clocks, resets, APB, port status and scan enter on the
 west edge. The function is described in *Imlay-FRR specification*, and every
 port and register in *Imlay-FRR interface*.
 
-The design is not signed off. The lane passes sign-off, and the top's last
-routed build failed its sign-off run on the clock-pin slew alone (see "Known
-limitations"). The lane was rebuilt on new port budgets since that top, and
-the top has not yet been rebuilt on it.
-
-Every figure in these notes names the run that made it. A stage is a stage of
-the flow, such as the top's ``2_4_pins``. Where a row says "Rebuilt lane's
-sign-off run", it is that of record *frr_lane rebuilt on the budgets of the
-first routed top*. Elsewhere the lane's sign-off run is the one of record
-*frr_lane second route and whole sign-off run*, and the top's is the second
-run of record *imlay_frr on the signed-off lane and its first whole sign-off
-runs*; both are older than the rebuilt lane, and their figures stand until
-the top is rebuilt on it. ``make clock-report``, ``make flat-timing`` and ``make
-scan-shift`` are the project's own checks, run on the same builds.
+The figures in these notes come from one build of both levels, described in
+record *Clean build of both levels, and the boundary register swap*. The lane's
+sign-off run is that build's whole run of ``signoff run signoff/frr_lane.toml``,
+and the top's is its whole run of ``signoff run signoff/imlay_frr.toml``. ``make
+clock-report``, ``make flat-timing``, ``make budget-report``, ``make ir-levels``
+and ``make scan-shift`` are the project's own checks, run on the same build.
+A stage is a stage of the flow, such as the top's ``2_4_pins``.
 
 Hand-off views
 --------------
@@ -172,19 +165,20 @@ synchronizer flop is bounded, to 941 ps (5 ns for ``apb_rst_n``).
 
 The reference is the mean arrival at the registers of each clock, midway
 between early and late with 5% OCV (top sign-off run). The ``func`` SDC ties
-it to the register nearest that mean, ``u_counters2.add_bytes[5]_reg`` for
-``clk`` and ``table_data[87]_reg`` for ``apb_clk``.
+it to the register nearest that mean, ``lane_live[89]_reg`` for ``clk`` and
+``apb_rdata[23]_reg`` for ``apb_clk``.
 
 =============  ========  ========  ========
 Clock          SS        TT        FF
 =============  ========  ========  ========
-``clk``        501.9 ps  378.4 ps  308.4 ps
-``apb_clk``    274.0 ps  196.0 ps  151.6 ps
+``clk``        496.8 ps  377.4 ps  309.8 ps
+``apb_clk``    287.9 ps  207.9 ps  162.8 ps
 =============  ========  ========  ========
 
 The lane's budgets for its four placed contexts are in *Imlay-FRR
 specification*, section "Partition port budgets", and count from the mean
-arrival at the lane's own flops in the same way.
+arrival at the lane's own flops in the same way. *Partition budget report*
+gives what each placed copy takes of them.
 
 Clocks
 ------
@@ -211,20 +205,20 @@ stays within the 15 ps allowed.
      - Latency extracted (``make clock-report``)
      - Latest arrival and skew, both levels (``make clock-report``)
    * - SS
-     - 267.6 to 270.5 ps
-     - 216.7 ps
-     - 219.9 to 221.8 ps
-     - 576.9 ps, 89.1 ps
+     - 267.1 to 287.8 ps
+     - 216.8 ps
+     - 220.0 to 220.4 ps
+     - 558.7 ps, 66.2 ps
    * - TT
      - not reported
-     - 164.7 ps
+     - 164.4 ps
      - not reported
      - not reported
    * - FF
-     - 174.6 to 176.0 ps
-     - 135.5 ps
-     - 136.6 to 137.0 ps
-     - 367.7 ps, 70.9 ps
+     - 173.4 to 190.9 ps
+     - 135.1 ps
+     - 136.2 to 136.4 ps
+     - 361.1 ps, 57.5 ps
 
 The limits are 595 ps of insertion and 100 ps of skew across both levels.
 Inside a partition the SRAM clock pins are clocked ahead of the flops, because
@@ -244,10 +238,12 @@ package and above the bumps is not part of the figures below.
 =========  =====================================================================
 Level      Grid
 =========  =====================================================================
-Top        M8 and M9 mesh of 1.6 um straps every 10.8 um per rail, M7 straps of
+Top        M8 and M9 mesh of 1.6 um straps every 5.4 um per rail, M7 straps of
            0.544 um every 10.8 um, M5 and M6 straps every 5.4 um, M1 and M2
-           rails. V6 joins the partitions' M6 supply pins to the M7 straps.
-           The counter RAMs' M4 supply pins are reached from M5.
+           rails. Over the partitions, M7 straps every 5.4 um join their M6
+           supply pins. Over the counter RAMs, M5 straps at the pins' own
+           pitch reach their M4 supply pins, and M6 and M7 straps every
+           2.16 um carry the current to the mesh.
 Partition  M5 and M6 straps every 5.4 um, M1 and M2 rails, supply pins on M6.
            The SRAMs' M4 supply pins are reached from M5.
 =========  =====================================================================
@@ -267,36 +263,35 @@ The static drop limit of 2% per rail is shared as 0.8% inside a partition and
      - Run
    * - Partition
      - VDD
-     - 0.656% (4.59 mV)
+     - 0.657% (4.60 mV)
      - 0.8%
-     - A clock buffer, ``clkbuf_5_13__f_clk_regs``
-     - Rebuilt lane's sign-off run
+     - A clock buffer of the lane's tree
+     - Lane sign-off run
    * - Partition
      - VSS
      - 0.747% (5.23 mV)
      - 0.8%
-     - The same clock buffer
-     - Rebuilt lane's sign-off run
+     - A clock buffer of the lane's tree
+     - Lane sign-off run
    * - Top
      - VDD
-     - 4.363% (30.5 mV)
+     - 1.176% (8.23 mV)
      - 1.2%
-     - ``u_counters3`` packet RAM
-     - Top sign-off run
+     - A tap buffer of ``u_counters3``'s byte RAM, (69.1, 261.1) um
+     - Top sign-off run (``make top-ir``)
    * - Top
      - VSS
-     - 3.260% (22.8 mV)
+     - 0.806% (5.64 mV)
      - 1.2%
-     - ``u_counters3`` byte RAM
-     - Top sign-off run
+     - The same tap buffer
+     - Top sign-off run (``make top-ir``)
 
-The top's drop is open. Fed at every M9 strap instead of the bumps, an
-earlier run of the top read 2.87% (record *imlay_frr on the signed-off lane
-and its first whole sign-off runs*), so the cause lies in the grid below M9
-that reaches the counter RAMs, not in the bump pitch.
+Across both levels, ``make ir-levels`` adds the top's worst drop at each
+partition copy's supply pins to the partition's own worst drop. The largest
+sums are 1.397% on VDD and 1.140% on VSS, both at ``u_lane0``, against 2%.
 
-Power in the workload run at TT is 38.25 mW per lane (lane sign-off run) and
-217.8 mW for the whole design with its four lanes (top sign-off run), with the
+Power in the workload run at TT is 38.27 mW per lane (lane sign-off run) and
+217.6 mW for the whole design with its four lanes (top sign-off run), with the
 SRAMs at the powers that the specification gives.
 
 Scan
@@ -370,20 +365,16 @@ Known limitations
 =========================================  ============================================  ======================
 Limitation                                 Figure                                        Run
 =========================================  ============================================  ======================
-Top clock-pin slew over the limit          73.9 ps at TT on 14 of 3,522 pins below one   Record *imlay_frr
-                                           tree leaf over 79 um of the north channel,    closure round on the
-                                           against 60 ps. The tree now splits such       new grid, tap sizing
-                                           leaves; no routed top shows it yet            and routed ECO*
-Counter RAM clock lead outside its window  27.2 to 41.2 ps at SS on extracted wires,     Same record,
-                                           against 30 to 40 ps. The routed ECO now       ``make clock-report``
-                                           sizes the RAM taps on extracted wires
-Partition memory clock lead low            13.1 to 30.6 ps at SS in the rebuilt lane,    Record *frr_lane
-                                           against the specification's 30 to 40 ps.      rebuilt on the budgets
-                                           Timing passes at every corner                 of the first routed
-                                                                                         top*
-Little margin left                         Lane IR drop 0.747% on VSS against 0.8%,      Same record;
-                                           top IR drop 1.18% against 1.2%, top hold at   closure record
-                                           FF +3 ps
+Partition memory clock lead low            27.3 ps at SS for the member table in the     Record *frr_lane
+                                           clean build's lane (30.7 to 34.0 ps for the   memory clock lead on
+                                           others), against 30 to 40 ps. Timing passes   extracted wires*
+                                           at every corner. A trial lane with its taps
+                                           chosen for 40 ps gave 36.9 to 38.6 ps and
+                                           has not yet been built with a top
+Little margin left                         Lane IR drop 0.747% on VSS against 0.8%, top  Lane and top sign-off
+                                           IR drop 1.176% on VDD against 1.2%, flat      runs,
+                                           hold at FF +3.7 ps inside the partition       ``make flat-timing``
+                                           copies, flat setup at SS +15.6 ps
 SRAMs have a typical timing view only      They take 10% derate, and paths through       Both sign-off runs
                                            them, their power and the IR drop are
                                            estimates
@@ -401,8 +392,9 @@ One set of extraction rules                The SS, TT and FF SPEF files of a lev
                                            date line
 Lane Liberty in ``func`` only              ``scan_en`` is held at 0 and has no arc.      ``make flat-timing``
                                            Shift through the lanes is timed flat,
-                                           with setup +164.9 ps at SS and hold
-                                           +22.3 ps at SS and +6.5 ps at FF
+                                           where the shift mode's worst setup is
+                                           +141.6 ps at SS and its worst hold
+                                           +16.6 ps at SS and +3.7 ps at FF
 ``shift`` SDC needs the sign-off           It sources the sign-off's ``sdc.tcl`` and     No run
                                            must be read on the routed database
 One surviving mutant at the top            The propagate term of bits 39 and 38 in       ``signoff run --only

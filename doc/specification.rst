@@ -565,7 +565,12 @@ lane's own, so the lane keeps these outputs at least 40 ps past its clock
 ``live_vector``, ``tw_*`` and ``rst_n`` keep them at least 20 ps past the
 clock with their clock to output and wire, so the lane pads only the rest of
 its hold there: with a minimum of 0 it placed 655 hold buffers on these
-inputs, which crowded the routing around their pins.
+inputs, which crowded the routing around their pins. These top registers are
+RVT, swapped after routing, because LVT ones with one inverter and a few
+microns of wire left some inputs up to 1.7 ps short of the 20 ps at FF. A
+register stays LVT where RVT would make its inputs more than 35 ps later at SS
+(nine registers in the last build, one of them on a long wire to lane 3 that
+RVT slowed by 51.6 ps).
 
 ======================================  =======  ===========================  ======  ======  ==================
 Ports                                   Outside  Top path                     Max     Min     Left in partition

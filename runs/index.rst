@@ -34,6 +34,10 @@ frr_lane-budgets, hold floor 0         CTS        \-          \-         \-     
 frr_lane-budgets, 20 ps hold floor     routing    +0.043      0          +0.002    0         \-     3,912
 frr_lane-budgets                       sign-off   +0.036      0          +0.003    0         0      3,912
 imlay_frr-leaves                       routing    +0.009      0          +0.002    0         \-     3,181
+frr_lane-memory-lead, clean build      sign-off   +0.034      0          +0.004    0         0      3,912
+frr_lane-memory-lead, taps for 40 ps   sign-off   +0.061      0          +0.004    0         0      3,911
+imlay_frr-clean, before the swap       extracted  +0.016      0          +0.006    0         0      3,162
+imlay_frr-clean                        sign-off   +0.016      0          +0.006    0         0      3,162
 =====================================  =========  ==========  =========  ========  ========  =====  ==========
 
 Records: *frr_lane placement at 0.941 ns*, *frr_lane
@@ -43,5 +47,8 @@ whole sign-off run*,
 and routing* *imlay_frr on the signed-off lane and its first whole
 sign-off runs*, *imlay_frr closure round on the new grid, tap sizing and
 routed ECO*, *frr_lane rebuilt on the budgets of the first routed top* and
-*imlay_frr on the rebuilt lane, to global route*. The sign-off row's hold figure is the worst over SS, TT and FF,
+*imlay_frr on the rebuilt lane, to global route*, *imlay_frr routed on the
+rebuilt lane, and the counter RAM trim*, *frr_lane memory clock lead on
+extracted wires* and *Clean build of both levels, and the boundary register
+swap*. The sign-off row's hold figure is the worst over SS, TT and FF,
 and those of the top's routing rows over SS and FF.

@@ -5,24 +5,24 @@ frr_lane,core_area_um2,13661.1
 frr_lane,die_area_um2,14201.2
 frr_lane,excepted_endpoints,0
 frr_lane,exceptions,2
-frr_lane,hold_slack_ns,0.003429
+frr_lane,hold_slack_ns,0.003684
 frr_lane,period_ns,0.941
-frr_lane,power_mw,38.2675
-frr_lane,setup_slack_ns,0.035877
+frr_lane,power_mw,38.268
+frr_lane,setup_slack_ns,0.034117
 frr_lane,synth_cells,17361
 frr_lane,timed_endpoints,28452
-frr_lane,wire_length_um,215426
+frr_lane,wire_length_um,215405
 imlay_frr,bench_mheaders_per_s,4184
-imlay_frr,cell_area_um2,3148.99
+imlay_frr,cell_area_um2,3161.88
 imlay_frr,core_area_um2,101546
 imlay_frr,die_area_um2,102952
 imlay_frr,excepted_endpoints,10627
 imlay_frr,exceptions,30
-imlay_frr,hold_slack_ns,0.004079
+imlay_frr,hold_slack_ns,0.005945
 imlay_frr,max_delays_ns,8.191
 imlay_frr,period_ns,0.941
-imlay_frr,power_mw,217.758
-imlay_frr,setup_slack_ns,-0.006557
+imlay_frr,power_mw,217.624
+imlay_frr,setup_slack_ns,0.015587
 imlay_frr,synth_cells,14849
-imlay_frr,timed_endpoints,27878
-imlay_frr,wire_length_um,328774
+imlay_frr,timed_endpoints,27882
+imlay_frr,wire_length_um,332267

@@ -8,7 +8,7 @@ level (`imlay_frr`) holds the APB3 register block, the table-write path, the
 port liveness monitor and the repair counters in eight two-port SRAMs. The
 process is ASAP7 and the core clock is 1.0625 GHz (0.941 ns).
 
-![Routed top level](runs/imlay_frr_signoff.png)
+![Routed top level](runs/imlay_frr_clean.png)
 
 The picture is the routed top level: the L-shaped outline with the lookup
 block's notch in the north-east, the four partitions in the south arm and the
@@ -16,86 +16,73 @@ top logic with its counter RAMs in the west arm.
 
 ## Status
 
-The design is not signed off, and release 1.0 is not made.
+Both levels give SIGNOFF PASS, and release 1.0 is not yet made.
 
-The lane gives SIGNOFF PASS on all 30 checks that apply. This build was made
-from an empty build folder by `make lane-views`, with the flow of commit
-626fa6a, which is unchanged up to this README's commit. Its whole sign-off
-run renewed runs/signoff.csv (record *frr_lane rebuilt on the budgets of the
-first routed top*). Its LEF, Liberty and SDC views are kept in handoff/ with
-their manifest, and sign-off's `rebuilt` check compares them with every
-rebuild.
+The figures below come from one build, described in record *Clean build of
+both levels, and the boundary register swap*. Both levels were built from an
+empty build folder on a fresh checkout of commit e3aa7ea, the lane to its
+views and the top to its trim stage. The top's new boundary register stage
+and the stages after it were then run at commit 8abb1f0 on a copy of that
+build, where `make top-final` found every earlier stage up to date. The lane's
+whole sign-off run passed 29 checks, at commit e3aa7ea, and the top's passed 31,
+at commit 02244b4, whose flow is that of 8abb1f0. Both renewed runs/signoff.csv
+(`signoff run --record`). The project's own checks
+all pass on this build, and signoff/pending lists no item.
 
-The top's last whole sign-off run was made on the earlier lane, with the flow
-of commit 970bae7 (record *imlay_frr closure round on the new grid, tap sizing
-and routed ECO*). It passed 28 checks, setup and IR drop among them, and
-failed only on ``clocks``, the clock-pin slew at TT. Since then:
+Release 1.0 waits for one `make signoff` from a clean checkout of a single
+commit, with `signoff run --release` on both levels. These commits after
+8abb1f0 change the flow for that build, and the figures below are not from
+them:
 
-- The top's clock tree cuts every leaf net wider than 30 um into runs at the
-  same level. The closure round's 74 ps at TT came from a leaf that spread 24
-  registers over 79 um of the north channel.
-- The top's routed ECO sizes the counter RAMs' clock taps again on the
-  extracted wires, against the top flops' measured mean arrival, for the 30
-  to 40 ps lead window.
-- The lane's port budgets follow what the first routed top took on its side
-  of the pins (*Imlay-FRR specification*, "Partition port budgets").
-
-A top build on the rebuilt lane with these changes had finished detailed
-routing (71 minutes, 0 markers) and was in its routed ECO when this was
-written. Its figures up to global route (setup +0.009 ns, hold
-+0.018 and +0.002 ns at SS and FF, 0 overflow, skew 64.8 ps, insertion 567.6
-ps) are in record *imlay_frr on the rebuilt lane, to global route*, with two
-findings for the next round: the RAM taps sized on the global route's wires
-moved by up to 7 ps once their buffers were legalized and routed again, and
-one clock gate's tap chain stayed at 68.6 ps of slew at SS.
+- The top's scan stitch and global route stages run the generic stage
+  scripts, with each level's choices in its settings. Run on the inputs of
+  this build, all four stages (both levels) gave the same DEF, global-route
+  guides and reports as the scripts they replaced.
+- The lane's memory taps are chosen for 40 ps of lead, and every memory
+  clock step aims in the clock reports' terms (record *frr_lane memory clock
+  lead on extracted wires*). A trial lane gave 36.9 to 38.6 ps, against
+  27.3 ps for the member table in this build.
+- The three stages that extract in a session of their own share one
+  procedure. Run on this build's databases, each gave the same report.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | frr_lane-budgets |
-| Lane setup, SS | at least 0 | +0.036 ns (output `rep_bytes[11]`), +0.068 ns inside | frr_lane-budgets |
-| Lane hold, SS, TT, FF | at least 0 | +0.008, +0.009, +0.003 ns | frr_lane-budgets |
-| Lane IR drop, VDD and VSS | at most 0.8% | 0.656%, 0.747% | frr_lane-budgets |
-| Lane clock-pin slew, TT | at most 60 ps | 34.8 ps | frr_lane-budgets |
-| Lane hold buffers | under 10% | 7.89% | frr_lane-budgets (flow report) |
-| Lane memory clock lead, SS | 30 to 40 ps | 13.1 to 30.6 ps (miss, see below) | frr_lane-budgets (flow report) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on clocks only, 28 checks pass | imlay_frr-closure |
-| Top setup slack, SS | at least 0 | +0.011 ns | imlay_frr-closure |
-| Top hold slack, SS, TT, FF | at least 0 | +0.020, +0.011, +0.003 ns | imlay_frr-closure |
-| Top IR drop | at most 1.2% | 1.18% | imlay_frr-closure |
-| Top clock-pin slew, TT | at most 60 ps | 73.9 ps on 14 pins (open) | imlay_frr-closure |
-| Flat timing, both modes, SS and FF | at least 0 | passes (doc/flat_timing.rst) | `make flat-timing` on the closure build |
-| Counter RAM clock lead, SS | 30 to 40 ps | 27.2 to 41.2 ps (open) | `make clock-report` on the closure build |
-| Skew and insertion across both levels | 100 ps, 595 ps | 73.8 ps, 563.0 ps (flow report, SS) | imlay_frr-closure |
-| Top hold buffers | under 10% | 3.39% | imlay_frr-closure |
-| Partition budgets, four contexts | every budget kept | not run on a build of the present budgets (open) | `make budget-report` |
-| IR drop across both levels | at most 2% per rail | not run on the present builds (open) | `make ir-levels` |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 29 of 30 and 20 of 20 | `signoff run --only mutants` on both levels, commit fbe8373 |
-| Coverage | 90% | 99.0% lines, 98.6% branches | `make ci` |
-| Scan shift | every chain | lane: 8 chains pass on the rebuilt lane; top: pass on the closure build | `make scan-shift` |
-| Four-state | no unknown control output | pass on the closure build | `make four-state` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane whole run |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | top whole run |
+| Lane setup, SS | at least 0 | +0.034 ns | lane whole run |
+| Lane hold, SS, TT, FF | at least 0 | +0.009, +0.008, +0.004 ns | lane whole run |
+| Lane IR drop, VDD and VSS | at most 0.8% | 0.657%, 0.747% | lane whole run |
+| Lane clock-pin slew, TT | at most 60 ps | 35.0 ps | lane whole run |
+| Lane hold buffers | under 10% | 7.89% | `make cell-figures` |
+| Lane memory clock lead, SS | 30 to 40 ps | 30.7 to 34.0 ps, member table 27.3 ps (miss) | lane stage `4_abstract_slow` report |
+| Top setup, SS | at least 0 | +0.016 ns | top whole run |
+| Top hold, SS, TT, FF | at least 0 | +0.017, +0.009, +0.006 ns | top whole run |
+| Top IR drop, VDD and VSS | at most 1.2% | 1.176%, 0.806% | `make top-ir` |
+| Top clock-pin slew, TT | at most 60 ps | 57.3 ps | top whole run |
+| Top hold buffers | under 10% | 4.08% | `make cell-figures` |
+| SLVT cells, each level | at most 25% | 0% | `make cell-figures` |
+| Flat timing, both modes | at least 0 | setup +15.6 ps at SS, hold +16.6 ps at SS and +3.7 ps at FF | `make flat-timing` |
+| Insertion and skew across both levels | 595 ps, 100 ps | 558.7 and 66.2 ps at SS, 361.1 and 57.5 ps at FF | `make clock-report` |
+| Partition latency, extracted less assumed | within 15 ps | +3.2 to +3.6 ps at SS, +1.1 to +1.3 ps at FF | `make clock-report` |
+| Counter RAM clock lead, SS | 30 to 40 ps | 30.6 to 36.7 ps | `make clock-report` |
+| Partition budgets, four contexts | every budget kept | every copy keeps every budget; least margin 3.3 ps (`u_lane2` `out_data[825]`, hold at FF), 5.6 ps on the top-side inputs | `make budget-report` |
+| IR drop across both levels | at most 2% per rail | 1.397% VDD, 1.140% VSS (`u_lane0`) | `make ir-levels` |
+| Scan shift | every chain | 37 chains, the longest 805 flops | `make scan-shift` |
+| Four-state | no unknown control output | pass, no control output unknown after reset | `make four-state` |
+| Coverage | 90% | 99.0% of lines, 98.6% of branches | top whole run |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | `signoff run --only mutants`, commit fbe8373 |
+| Throughput | 4,180 M headers/s | 4,184 M headers/s | top whole run |
 
-Open, each in signoff/pending where it is a miss:
+The lane's whole run was made at commit e3aa7ea, before the lane tests that
+kill its chip-enable mutants, so its own mutant figure is 28 of 30 and 18 of
+20. The top's run is at the later commit and counts 29 of 30 and 20 of 20.
 
-- The top, until it is built on the rebuilt lane and passes its whole
-  sign-off run: the clock-pin slew and the RAM lead window, and the
-  partition budget report and the IR sum across both levels, which have not
-  been run on builds of the present budgets.
-- The rebuilt lane's memory clock lead is 13.1 to 30.6 ps at SS against the
-  specification's 30 to 40 ps. The global route stage sizes the memory taps
-  on its own routes and then routes every net afresh, and the table memory's
-  clock wire changed (sign-off timing passes at every corner). The sizing
-  needs the routes that detailed routing follows.
-- The lane's grid was not given more IR margin (0.747% of 0.8% on VSS).
-- The top's views in handoff/ and their [[rebuilt]] entries, a whole
-  `make signoff` from a clean checkout, and release 1.0.
-- [[fault]] entries for the budget report, the clock report and the IR sum,
-  and for a liveness bit crossed between lanes and a counter RAM clocked
-  behind a clock gate. The patches for the last three and for a lane input
-  budget left without the top's wire are in tests/faults; the configuration
-  does not yet name them, so sign-off's `faults` check does not plant them.
-- The top's scan stitch and global route stages still repeat parts of the
-  generic stages. A shared version was compared equal on old inputs in an
-  earlier session, and was not kept.
+Open:
+
+- Release 1.0, as above.
+- The lane's member table leads the flops by 27.3 ps at SS in this build,
+  against 30 to 40 ps. Timing passes at every corner. The fix is in the flow
+  and reaches a build with the next `make signoff`.
 - Two mutants survive sign-off's mutants check. At the top, the propagate
   term of bits 39 and 38 in lane 2's byte adder changes a count only when a
   carry passes bits 17 to 39, which needs 2^40 bytes in one count (at least
@@ -105,6 +92,9 @@ Open, each in signoff/pending where it is a miss:
   from the member word is inverted, and Verilator uses only the seven index
   bits that address the 128-bit word, so no bench run can tell the mutant
   from the design.
+- Margins are small in places: the lane's IR drop on VSS (0.747% of 0.8%),
+  the top's on VDD (1.176% of 1.2%), and hold at FF inside the partition
+  copies in the flat run (+3.7 ps).
 
 ### RTL freeze
 
@@ -119,18 +109,23 @@ a report, a review finding or a failing test.
 
 - Specification, interface, review table and integration notes in doc/.
 - The whole RTL in rtl/, the Python reference model in model/ and the
-  self-checking testbench in tb/, with vectors generated into tests/cases/.
+  self-checking testbench in tb/, with vectors generated into tests/cases/,
+  and a unit run of the counter adder.
 - Constraints by mode (`func`, `shift`) for both levels in constraints/.
-- The lane from RTL to GDS, with scan, its clock tree, a routed ECO stage and
-  its views for the top, and its whole sign-off run (SIGNOFF PASS), with its
-  text views in handoff/.
+- The lane from RTL to GDS, with scan, its clock tree and memory clock taps,
+  a routed ECO and trim stage, and its views for the top, one corner a
+  session.
 - The top from RTL to GDS: its own scan chains per clock domain, the trunk and
   H-tree to the four partition clock pins with tap trees for its own
-  registers and counter RAMs, routing on M2 to M7 and the GDS merged with the
+  registers and counter RAMs, a routed ECO, the counter RAM trim and the
+  boundary register swap, routing on M2 to M7 and the GDS merged with the
   routed lane.
 - The project's own checks: scan shift through every chain, the four-state
-  simulation, flat timing, the clock report and the cell figures, each with
-  a spoiled input that it fails.
+  simulation, flat timing, the clock report, the partition budget report,
+  the cell figures, the IR sum across both levels and the lane boundary
+  check, each planted with a bad input as a sign-off fault.
+- Hand-off views, with their manifest, from `make handoff` (handoff/ keeps
+  the LEF, Liberty and SDC files).
 
 ## Using the repository
 
