@@ -11,7 +11,6 @@ TOP_GUI := env QT_QPA_PLATFORM=offscreen openroad -gui -exit -threads 4
 # Detailed routing takes most of the top's time, so it alone runs on 8 threads.
 TOP_ROUTE_OPENROAD := openroad -exit -no_init -threads 8
 TOP_CORNERS := SS FF
-TOP_MULTI := env "CORNERS=$(TOP_CORNERS)" $(TOP_OPENROAD)
 TOP_SHARED_MULTI := env "CORNERS=$(TOP_CORNERS)" $(TOP_SHARED)
 
 TOP_COMMON := flow/imlay_frr/settings.tcl flow/scripts/stage.sh flow/scripts/libraries.tcl
@@ -60,8 +59,8 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	@$(TOP_RUN) 3_1_global "$(TOP_LOAD) $(TOP_SDC) flow/imlay_frr/global_place.tcl $(TOP_STAMPS)/2_5_grid" \
 	  "3_1_global.odb" $(TOP_OPENROAD) flow/imlay_frr/global_place.tcl
-	@$(TOP_RUN) 3_2_scan "$(TOP_LOAD) flow/imlay_frr/scan_stitch.tcl $(TOP_STAMPS)/3_1_global" \
-	  "3_2_scan.odb" $(TOP_OPENROAD) flow/imlay_frr/scan_stitch.tcl
+	@$(TOP_RUN) 3_2_scan "$(TOP_SHARED_LOAD) flow/scripts/scan_stitch.tcl $(TOP_STAMPS)/3_1_global" \
+	  "3_2_scan.odb" env SHARED_STAGE=flow/scripts/scan_stitch.tcl $(TOP_SHARED)
 	@$(TOP_RUN) 3_3_place "$(TOP_LOAD) $(TOP_SDC) flow/imlay_frr/place.tcl $(TOP_STAMPS)/3_2_scan" \
 	  "3_3_place.odb" $(TOP_OPENROAD) flow/imlay_frr/place.tcl
 	@$(TOP_RUN) 3_4_report "$(TOP_LOAD) flow/imlay_frr/report.tcl flow/imlay_frr/outline.tcl $(TOP_STAMPS)/3_3_place" \
@@ -86,8 +85,8 @@ top-cts: top-place
 
 # Global route with repair, grid and antenna checks, its clock report, then detailed route
 top-route: top-cts
-	@$(TOP_RUN) 5_1_grt "$(TOP_LOAD) $(TOP_SDC) $(TOP_CLOCK) flow/imlay_frr/global_route.tcl flow/imlay_frr/tap_sizing.tcl \
-	  $(TOP_STAMPS)/4_2_repair" "5_1_grt.odb" $(TOP_MULTI) flow/imlay_frr/global_route.tcl
+	@$(TOP_RUN) 5_1_grt "$(TOP_SHARED_LOAD) $(TOP_SDC) $(TOP_CLOCK) flow/scripts/global_route.tcl flow/imlay_frr/tap_sizing.tcl \
+	  $(TOP_STAMPS)/4_2_repair" "5_1_grt.odb" env SHARED_STAGE=flow/scripts/global_route.tcl $(TOP_SHARED_MULTI)
 	$(call TOP_CLOCK_REPORT,5_1_grt,global,5_1_grt)
 	@$(TOP_RUN) 5_2_route "$(TOP_LOAD) flow/scripts/route.tcl $(TOP_STAMPS)/5_1_grt" \
 	  "5_2_route.odb" $(TOP_ROUTE_OPENROAD) flow/scripts/route.tcl

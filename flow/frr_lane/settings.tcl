@@ -34,6 +34,12 @@ set scan_out_port scan_out
 set scan_chains {clk 0 8}
 set scan_avoid_last {}
 set scan_skip {}
+# Chains start and end at the north edge and snake through bands four rows (um) deep.
+set scan_pin_edge north
+set scan_band 1.08
+set buffer_scan_inputs 0
+set scan_report_style lines
+set scan_enable_tree 1
 set scan_enable_buffer BUFx4f_ASAP7_75t_L
 set scan_enable_fanout 24
 
@@ -83,6 +89,13 @@ set electrical_margin 20
 # Routing
 set routing_adjustment 0.25
 set route_source 4_3_memory
+set route_layer_rc {}
+set route_supply_check 0
+# Routing only the changed nets (global_route -start_incremental and -end_incremental)
+# stopped here with GRT-0228, an edge usage of 65535 that is a counter wrapping below
+# zero inside the router, so every net is routed afresh after each change.
+set incremental_route 0
+set route_sizing_script flow/scripts/memory_sizing.tcl
 
 # Fill
 set fill_cells {}

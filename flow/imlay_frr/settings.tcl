@@ -45,8 +45,14 @@ set scan_out_port scan_out
 set scan_chains {clk 32 4 apb_clk 36 1}
 # A chain may not end on a synchronizer's first stage.
 set scan_avoid_last {*_sync.stage1*}
-# Width (um) of the columns that each chain snakes through
+# Chains start and end at the west edge and snake through columns this wide (um).
+set scan_pin_edge west
 set scan_band 2.16
+# A scan input that synthesis left unread gets its own port buffer at stitching.
+set buffer_scan_inputs 1
+set scan_report_style table
+# Repair buffers the scan enable under max_fanout, so stitching builds no tree.
+set scan_enable_tree 0
 
 # Floorplan
 set site_name asap7sc7p5t
@@ -109,6 +115,13 @@ set electrical_margin 30
 
 # Routing
 set routing_adjustment 0.25
+set route_source 4_cts
+# The platform leaves M8 and M9 without a resistance, which stops any analysis of
+# the grid, so they get one (layer, resistance, capacitance) before the supplies are checked.
+set route_layer_rc {M8 8.4e-3 0.147 M9 8.9e-3 0.147}
+set route_supply_check 1
+set incremental_route 1
+set route_sizing_script flow/imlay_frr/tap_sizing.tcl
 
 # Clock tree
 # The platform models clock wires at 51 ohm/um, while the tree is routed on M4 to M7 (M5 has 19).

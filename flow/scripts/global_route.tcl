@@ -1,12 +1,8 @@
-# Global route stage (env CORNERS; reads 4_cts.odb or route_source; writes 5_1_grt.odb and reports/grt_*)
+# Global route stage (env CORNERS; reads the route_source database; writes 5_1_grt.odb and reports/grt_*)
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] figures.tcl]
-set source 4_cts
-if {[info exists route_source]} {
-  set source $route_source
-}
-load_database $source
+load_database $route_source
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 set_dont_use $dont_use_cells
@@ -14,6 +10,17 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set reports [file join $build_dir reports]
+
+# Set the resistance of layers the platform leaves without one
+foreach {layer resistance capacitance} $route_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+
+# Connect the supplies of the tree and repair buffers, and check the grid
+if {$route_supply_check} {
+  global_connect
+  require_connected_supplies
+}
 
 # Route globally
 pin_access
@@ -23,24 +30,39 @@ set summary [file join $reports grt_summary.txt]
 file delete $summary
 report_corner_slack $summary "after global route, freed inputs switching"
 
-# Repair at every corner on the routed wires, and route the repaired design again
-# Routing only the changed nets (global_route -start_incremental and -end_incremental)
-# stopped on the lane with GRT-0228, an edge usage of 65535 that is a counter wrapping
-# below zero inside the router, so every net is routed afresh after each change.
+# Begin a change, routing only the nets it touches where incremental_route is set
+proc start_change {} {
+  global incremental_route
+  if {$incremental_route} {
+    global_route -start_incremental
+  }
+}
+
+# Legalize the changed cells and route the design again
+proc route_change {congestion_report} {
+  global incremental_route
+  detailed_placement
+  check_placement -verbose
+  if {$incremental_route} {
+    global_route -end_incremental -congestion_report_file $congestion_report
+  } else {
+    global_route -congestion_report_file $congestion_report -verbose
+  }
+}
+
+# Repair at every corner on the routed wires
+start_change
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -hold_margin $route_hold_margin -verbose
-detailed_placement
-check_placement -verbose
-global_route -congestion_report_file [file join $reports grt_congestion_repaired.rpt] -verbose
+route_change [file join $reports grt_congestion_repaired.rpt]
 
-# Size the memory clock buffers once more on the routes that detailed routing follows
-if {[info exists memory_clock_lead]} {
-  source [file join [file dirname [info script]] memory_sizing.tcl]
-  detailed_placement
-  check_placement -verbose
-  global_route -congestion_report_file [file join $reports grt_congestion_sized.rpt] -verbose
-}
+# Size the clock taps once more on the routes that detailed routing follows
+# Repair does not follow, since it failed on the parasitics that sizing reads
+# (EST-0104). The routed ECO repairs hold on the extracted wires instead.
+start_change
+source $route_sizing_script
+route_change [file join $reports grt_congestion_sized.rpt]
 
 # Check antennas, and repair any
 # The ASAP7 technology LEF has no antenna rules, so the check finds nothing there.
@@ -53,6 +75,12 @@ if {$antenna_nets > 0} {
   if {$antenna_nets > 0} {
     error "$antenna_nets nets still break antenna rules"
   }
+}
+
+# Connect the supplies of the cells added here, and check the grid
+if {$route_supply_check} {
+  global_connect
+  require_connected_supplies
 }
 
 save_database 5_1_grt

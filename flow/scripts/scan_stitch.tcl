@@ -31,7 +31,13 @@ proc clock_port {iterm} {
   return ""
 }
 
-# Collect the scan flops of each clock with their centres
+# Collect the scan flops of each clock
+# Each flop's centre is kept as u along the scan pin edge and v toward it, so
+# the ordering below treats that edge as north. For the west edge u is y and
+# v is minus x.
+if {$scan_pin_edge ni {north west}} {
+  error "scan_pin_edge is $scan_pin_edge, not north or west"
+}
 set flops_by_clock {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -39,7 +45,14 @@ foreach inst [$block getInsts] {
   }
   set port [clock_port [$inst findITerm CLK]]
   set box [$inst getBBox]
-  dict lappend flops_by_clock $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$scan_pin_edge eq "north"} {
+    set u [expr {([$box xMin] + [$box xMax]) / 2}]
+    set v [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set u [expr {([$box yMin] + [$box yMax]) / 2}]
+    set v [expr {-([$box xMin] + [$box xMax]) / 2}]
+  }
+  dict lappend flops_by_clock $port [list $inst $u $v]
 }
 set listed {}
 foreach {port first count} $scan_chains {
@@ -51,20 +64,20 @@ foreach port [dict keys $flops_by_clock] {
   }
 }
 
-# Order a list of flops along a serpentine of horizontal bands, north to south or back
+# Order flops along a serpentine of bands across v, from high v to low or back
 proc serpentine {flops band downward} {
   set keyed {}
   foreach flop $flops {
-    lassign $flop inst x y
-    set row [expr {int($y / $band)}]
-    lappend keyed [list [expr {$downward ? -$row : $row}] $x $flop]
+    lassign $flop inst u v
+    set row [expr {int(floor(double($v) / $band))}]
+    lappend keyed [list [expr {$downward ? -$row : $row}] $u $flop]
   }
   set ordered {}
   set run {}
   set previous ""
   set reverse 0
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lassign $entry row x flop
+    lassign $entry row u flop
     if {$row ne $previous && [llength $run] > 0} {
       lappend ordered {*}[expr {$reverse ? [lreverse $run] : $run}]
       set reverse [expr {!$reverse}]
@@ -88,10 +101,10 @@ proc avoided {inst} {
   return 0
 }
 
-# Split each clock's flops into vertical stripes of equal count, one a chain
-# Each chain runs down the west half of its stripe and back up the east half, so it
-# starts and ends near the north edge, where the scan pins are.
-set band [expr {int(4 * 0.27 * $dbu)}]
+# Split each clock's flops into stripes of equal count along the scan pin edge, one a chain
+# Each chain runs away from that edge through one half of its stripe and back
+# through the other half, so it starts and ends near the scan pins.
+set band [expr {int($scan_band * $dbu)}]
 set chains {}
 foreach {port first count} $scan_chains {
   set flops [lsort -integer -index 1 [dict get $flops_by_clock $port]]
@@ -113,13 +126,15 @@ foreach {port first count} $scan_chains {
     if {[avoided [lindex $order end]]} {
       error "chain [expr {$first + $chain}] has no flop that may end it"
     }
-    lappend chains [expr {$first + $chain}] $order
+    lappend chains [expr {$first + $chain}] $port $order
   }
 }
 
-# Return the net on a port, creating one if the port has none
-proc port_net {name} {
-  global block
+# Return the net that feeds a scan input's loads, creating one if the port has none
+# Where buffer_scan_inputs is set, a port that synthesis left unread has a net
+# without loads and no port buffer, so it gets one here beside its pin.
+proc scan_input_net {name} {
+  global block buffer_scan_inputs port_buffer dbu
   set term [$block findBTerm $name]
   if {$term eq "NULL"} {
     error "no port $name"
@@ -129,13 +144,32 @@ proc port_net {name} {
     set net [odb::dbNet_create $block $name]
     $term connect $net
   }
-  return $net
+  if {!$buffer_scan_inputs} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set buffer_name "scan_input_buffer_[regsub -all {[^0-9]} $name {}]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] $buffer_name]
+  set out [odb::dbNet_create $block ${buffer_name}_out]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set box [[lindex [$term getBPins] 0] getBBox]
+  $buffer setLocation [expr {[$box xMax] + $dbu}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $out
 }
 
 # Stitch each chain from its scan input to its scan output
 set report [open [file join $build_dir reports scan_chains.txt] w]
-foreach {chain order} $chains {
-  set previous [port_net "$scan_in_port\[$chain\]"]
+if {$scan_report_style eq "table"} {
+  puts $report [format "%-6s %-8s %6s  %-50s %s" chain clock length first last]
+}
+foreach {chain port order} $chains {
+  set previous [scan_input_net "$scan_in_port\[$chain\]"]
   foreach inst $order {
     set si [$inst findITerm SI]
     $si disconnect
@@ -165,8 +199,12 @@ foreach {chain order} $chains {
 
   set first [lindex $order 0]
   set last [lindex $order end]
-  puts $report "chain $chain: [llength $order] flops, [$first getName] to [$last getName]"
-  puts "Chain $chain: [llength $order] flops"
+  if {$scan_report_style eq "table"} {
+    puts $report [format "%-6d %-8s %6d  %-50s %s" $chain $port [llength $order] [$first getName] [$last getName]]
+  } else {
+    puts $report "chain $chain: [llength $order] flops, [$first getName] to [$last getName]"
+  }
+  puts "Chain $chain on $port: [llength $order] flops, [$first getName] to [$last getName]"
 }
 close $report
 
@@ -201,51 +239,58 @@ while {$removed} {
 # Consecutive flops of a chain lie close together, so each group of them gets its own
 # buffer at its centre, and so on up to the port. Repair skips the enable while it is
 # held by case analysis, and its own fanout repair would string the buffers in series.
-set enable_net [[$block findBTerm $scan_enable_port] getNet]
-set buffer_master [[ord::get_db] findMaster $scan_enable_buffer]
-set sinks {}
-foreach iterm [$enable_net getITerms] {
-  if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-    lappend sinks $iterm
-  }
-}
-foreach {chain order} $chains {
-  foreach inst $order {
-    lappend sinks [$inst findITerm SE]
-  }
-}
-set level 0
-set buffers 0
-while {[llength $sinks] > $scan_enable_fanout} {
-  set inputs {}
-  for {set first 0} {$first < [llength $sinks]} {incr first $scan_enable_fanout} {
-    set group [lrange $sinks $first [expr {$first + $scan_enable_fanout - 1}]]
-    set name "scan_enable_tree_${level}_[llength $inputs]"
-    # Name the net apart from its buffer, because Verilog and SPEF readers take the two for one object.
-    set net [odb::dbNet_create $block ${name}_net]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set x 0
-    set y 0
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $net
-      set box [[$iterm getInst] getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+if {$scan_enable_tree} {
+  set enable_net [[$block findBTerm $scan_enable_port] getNet]
+  set buffer_master [[ord::get_db] findMaster $scan_enable_buffer]
+  set sinks {}
+  foreach iterm [$enable_net getITerms] {
+    if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
     }
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    lappend inputs [$buffer findITerm A]
-    incr buffers
   }
-  set sinks $inputs
-  incr level
+  foreach {chain port order} $chains {
+    foreach inst $order {
+      lappend sinks [$inst findITerm SE]
+    }
+  }
+  set level 0
+  set buffers 0
+  while {[llength $sinks] > $scan_enable_fanout} {
+    set inputs {}
+    for {set first 0} {$first < [llength $sinks]} {incr first $scan_enable_fanout} {
+      set group [lrange $sinks $first [expr {$first + $scan_enable_fanout - 1}]]
+      set name "scan_enable_tree_${level}_[llength $inputs]"
+      # Name the net apart from its buffer, because Verilog and SPEF readers take the two for one object.
+      set net [odb::dbNet_create $block ${name}_net]
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set x 0
+      set y 0
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+        set box [[$iterm getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend inputs [$buffer findITerm A]
+      incr buffers
+    }
+    set sinks $inputs
+    incr level
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $enable_net
+  }
+  puts "Built the scan enable tree: $buffers buffers in $level levels"
 }
-foreach iterm $sinks {
-  $iterm disconnect
-  $iterm connect $enable_net
+
+# Connect the supplies of the new scan input buffers
+if {$buffer_scan_inputs} {
+  global_connect
 }
-puts "Built the scan enable tree: $buffers buffers in $level levels"
 
 save_database 3_2_scan

@@ -93,9 +93,6 @@ Open, each in signoff/pending where it is a miss:
   behind a clock gate. The patches for the last three and for a lane input
   budget left without the top's wire are in tests/faults; the configuration
   does not yet name them, so sign-off's `faults` check does not plant them.
-- The top's scan stitch and global route stages still repeat parts of the
-  generic stages. A shared version was compared equal on old inputs in an
-  earlier session, and was not kept.
 - Survivors left with their reasons: one carry bit of lane 2's byte adder
   changes a count only once its bits 17 to 40 are all 1, which takes at least
   33.5 million events (34 million cycles, an estimated 10 minutes of
