@@ -85,7 +85,7 @@ lane-route: lane-cts
 	  "5_1_grt.odb" $(LANE_MULTI) flow/scripts/global_route.tcl
 	@$(LANE_RUN) 5_2_route "$(LANE_LOAD) flow/scripts/route.tcl $(LANE_STAMPS)/5_1_grt" \
 	  "5_2_route.odb" $(LANE_OPENROAD) flow/scripts/route.tcl
-	@$(LANE_RUN) 5_3_eco "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/eco.tcl flow/frr_lane/eco_clock.tcl \
+	@$(LANE_RUN) 5_3_eco "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/eco.tcl flow/frr_lane/eco_clock.tcl flow/scripts/memory_sizing.tcl \
 	  $(LANE_STAMPS)/5_2_route" "5_3_eco.odb" \
 	  env ECO_CLOCK_SCRIPT=flow/frr_lane/eco_clock.tcl $(LANE_MULTI) flow/scripts/eco.tcl
 	@$(LANE_RUN) 5_4_trim "$(LANE_LOAD) $(LANE_SDC) flow/scripts/figures.tcl flow/scripts/extract.tcl flow/frr_lane/trim.tcl \

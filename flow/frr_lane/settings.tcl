@@ -66,9 +66,13 @@ set memory_clock_lead 35
 set memory_clock_window {30 40}
 # Taps are chosen on placement estimates for a lead of their own and sized later
 # on global-route parasitics. Chosen for 22 ps, the repair tables' taps were too
-# late to reach 30 ps even with the strongest buffers, and weaker buffers can
-# always take lead away.
-set memory_placement_lead 30
+# late to reach 30 ps even with the strongest buffers, and chosen for 30 ps, the
+# member table's tap still left it at 27.4 ps once routed, so taps are chosen for
+# 40 ps. Weaker buffers can always take lead away.
+set memory_placement_lead 40
+# Sessions with both corners loaded read late arrivals, which give the memories
+# about 4.5 ps more lead at SS than the midway arrivals of the clock reports.
+set memory_late_offset 4.5
 # Taps are tree nets that arrive this far (ps) ahead of the memory target, nearest first.
 set memory_tap_gap {25 140}
 set memory_tap_trials 6

@@ -34,15 +34,15 @@ if {[dict size $chains] == 0} {
   error "found no memories"
 }
 
-# Measure as the flow's reports do: late arrivals, against the flops' mean
+# Measure as the clock reports do: midway arrivals, against the flops' mean
 proc flop_mean {} {
-  set flops [lindex [clock_sink_arrivals clock_late_arrival] 0]
+  set flops [lindex [clock_sink_arrivals] 0]
   return [expr {[tcl::mathop::+ {*}[dict values $flops]] / [dict size $flops]}]
 }
 
 proc memory_lead {name reference} {
   global memory_clock_pin
-  return [expr {$reference - [clock_late_arrival [get_pins $name/$memory_clock_pin]]}]
+  return [expr {$reference - [clock_arrival [get_pins $name/$memory_clock_pin]]}]
 }
 
 # Trim each memory's chain toward the lead's centre by threshold swaps alone
@@ -53,7 +53,7 @@ sta::worst_slack_cmd max
 set reference [flop_mean]
 set trim_report [file join $reports trim.txt]
 set channel [open $trim_report w]
-puts $channel [format "Flops mean %.1f ps at SS (late); lead target %.1f ps" $reference $memory_clock_lead]
+puts $channel [format "Flops mean %.1f ps at SS (midway); lead target %.1f ps" $reference $memory_clock_lead]
 set swaps 0
 dict for {name chain} $chains {
   set before [memory_lead $name $reference]

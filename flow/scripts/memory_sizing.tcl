@@ -2,15 +2,24 @@
 
 # Freeze the global route's parasitics as SPEF
 # A swap between buffers with the same pins keeps a SPEF's parasitics, so each
-# trial needs only a timing update. The estimator's own would be dropped.
-set sizing_spef [file join $build_dir memory_clock.spef]
-estimate_parasitics -global_routing -spef_file $sizing_spef
-foreach name $corners {
-  if {[llength $corners] > 1} {
-    read_spef -corner $name [file join $build_dir memory_clock_$name.spef]
-  } else {
-    read_spef $sizing_spef
+# trial needs only a timing update. The estimator's own would be dropped. A session
+# that has read extracted parasitics sets memory_sizing_extracted and keeps them.
+if {![info exists memory_sizing_extracted]} {
+  set sizing_spef [file join $build_dir memory_clock.spef]
+  estimate_parasitics -global_routing -spef_file $sizing_spef
+  foreach name $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $name [file join $build_dir memory_clock_$name.spef]
+    } else {
+      read_spef $sizing_spef
+    }
   }
+}
+
+# Aim at the lead in late arrivals, which these sessions read
+# A session may aim elsewhere by setting memory_sizing_lead.
+if {![info exists memory_sizing_lead]} {
+  set memory_sizing_lead [expr {$memory_clock_lead + $memory_late_offset}]
 }
 
 # Update all timing once, since a single pin's arrival on routed parasitics has crashed the timer
@@ -51,7 +60,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     foreach tap_master [masters $memory_clock_buffers] {
       $tap swapMaster $tap_master
       set lead [expr {$mean - [clock_late_arrival $memory_pin]}]
-      set error [expr {abs($lead - $memory_clock_lead)}]
+      set error [expr {abs($lead - $memory_sizing_lead)}]
       set slew [get_property $memory_pin slew_max_rise]
       if {$slew <= $memory_slew_limit && ($best_error eq "" || $error < $best_error)} {
         set best_error $error
@@ -69,19 +78,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 report_memory_leads "After sizing"
 
-# Stop at a memory clocked outside its window
-lassign $memory_clock_window least most
+# Stop at a memory clocked outside its window, in late arrivals
+# The routed ECO only reports, since the trim stage after it sets the final lead.
+set least [expr {[lindex $memory_clock_window 0] + $memory_late_offset}]
+set most [expr {[lindex $memory_clock_window 1] + $memory_late_offset}]
 set faults 0
 dict for {name lead} [lindex [memory_leads] 1] {
   if {$lead < $least || $lead > $most} {
-    puts [format "Memory clock %s leads the flops by %.1f ps, outside %s" $name $lead $memory_clock_window]
+    puts [format "Memory clock %s leads the flops by %.1f ps (late), outside %.1f to %.1f" $name $lead $least $most]
     incr faults
   }
 }
-if {$faults > 0} {
-  error "$faults memory clocks lead the flops by less than $least or more than $most ps"
+if {$faults > 0 && ![info exists memory_sizing_extracted]} {
+  error "$faults memory clocks lead the flops by less than $least or more than $most ps (late)"
 }
-puts "Every memory clock leads the flops by $least to $most ps"
+if {$faults == 0} {
+  puts "Every memory clock leads the flops by $least to $most ps (late)"
+}
 
 foreach file [glob -nocomplain [file join $build_dir memory_clock*.spef]] {
   file delete $file
