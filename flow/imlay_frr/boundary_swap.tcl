@@ -5,18 +5,10 @@ source [file join flow scripts figures.tcl]
 set_thread_count $threads
 set reports [file join $build_dir reports]
 
-# Extract the routed wires in a session of their own, which keeps the router's patches here
+# Time the signed-off view at SS on the extracted wires
 set swap_spef [file join $build_dir boundary.spef]
-exec env EXTRACT_SOURCE=5_4_trim EXTRACT_SPEF=$swap_spef openroad -exit -no_init -threads $threads \
-  [file join flow scripts extract.tcl] >@ stdout 2>@ stderr
-load_database 5_4_trim
+load_extracted 5_4_trim $swap_spef
 set block [ord::get_db_block]
-read_spef $swap_spef
-
-# Time the signed-off view at SS
-set ::clock_tree_built 1
-read_constraints -keep_held
-set_propagated_clock [all_clocks]
 set summary [file join $reports boundary_summary.txt]
 file delete $summary
 report_corner_slack $summary "routed and extracted, before the swap"

@@ -6,18 +6,10 @@ source flow/imlay_frr/clock_taps.tcl
 set_thread_count $threads
 set reports [file join $build_dir reports]
 
-# Extract the routed wires in a session of their own, which keeps the router's patches here
+# Time the signed-off view at SS on the extracted wires
 set trim_spef [file join $build_dir trim.spef]
-exec env EXTRACT_SOURCE=5_3_eco EXTRACT_SPEF=$trim_spef openroad -exit -no_init -threads $threads \
-  [file join flow scripts extract.tcl] >@ stdout 2>@ stderr
-load_database 5_3_eco
+load_extracted 5_3_eco $trim_spef
 set block [ord::get_db_block]
-read_spef $trim_spef
-
-# Time the signed-off view at SS
-set ::clock_tree_built 1
-read_constraints -keep_held
-set_propagated_clock [all_clocks]
 set summary [file join $reports trim_summary.txt]
 file delete $summary
 report_corner_slack $summary "routed and extracted, before the trim"

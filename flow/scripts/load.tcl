@@ -57,6 +57,19 @@ proc load_database {name} {
   read_timing_views
 }
 
+# Start from a routed stage with its wires extracted and the signed-off view timed
+# extract_parasitics drops the detailed router's patches from the database it runs
+# on, so the extraction runs in a session of its own and this one reads its SPEF.
+proc load_extracted {name spef} {
+  exec env EXTRACT_SOURCE=$name EXTRACT_SPEF=$spef openroad -exit -no_init -threads [ord::thread_count] \
+    [file join flow scripts extract.tcl] >@ stdout 2>@ stderr
+  load_database $name
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_constraints -keep_held
+  set_propagated_clock [all_clocks]
+}
+
 proc save_database {name} {
   global build_dir
   write_db [file join $build_dir $name.odb]
