@@ -34,6 +34,12 @@ set scan_out_port scan_out
 set scan_chains {clk 0 8}
 set scan_avoid_last {}
 set scan_skip {}
+# Chains start and end at the north edge and snake through bands four rows (um) deep.
+set scan_pin_edge north
+set scan_band 1.08
+set buffer_scan_inputs 0
+set scan_report_style lines
+set scan_enable_tree 1
 set scan_enable_buffer BUFx4f_ASAP7_75t_L
 set scan_enable_fanout 24
 
@@ -66,9 +72,13 @@ set memory_clock_lead 35
 set memory_clock_window {30 40}
 # Taps are chosen on placement estimates for a lead of their own and sized later
 # on global-route parasitics. Chosen for 22 ps, the repair tables' taps were too
-# late to reach 30 ps even with the strongest buffers, and weaker buffers can
-# always take lead away.
-set memory_placement_lead 30
+# late to reach 30 ps even with the strongest buffers, and chosen for 30 ps, the
+# member table's tap still left it at 27.4 ps once routed, so taps are chosen for
+# 40 ps. Weaker buffers can always take lead away.
+set memory_placement_lead 40
+# Sessions with both corners loaded read late arrivals, which give the memories
+# about 4.5 ps more lead at SS than the midway arrivals of the clock reports.
+set memory_late_offset 4.5
 # Taps are tree nets that arrive this far (ps) ahead of the memory target, nearest first.
 set memory_tap_gap {25 140}
 set memory_tap_trials 6
@@ -83,6 +93,13 @@ set electrical_margin 20
 # Routing
 set routing_adjustment 0.25
 set route_source 4_3_memory
+set route_layer_rc {}
+set route_supply_check 0
+# Routing only the changed nets (global_route -start_incremental and -end_incremental)
+# stopped here with GRT-0228, an edge usage of 65535 that is a counter wrapping below
+# zero inside the router, so every net is routed afresh after each change.
+set incremental_route 0
+set route_sizing_script flow/scripts/memory_sizing.tcl
 
 # Fill
 set fill_cells {}

@@ -4,18 +4,10 @@ source [file join flow scripts load.tcl]
 source [file join flow scripts figures.tcl]
 set reports [file join $build_dir reports]
 
-# Extract the routed wires in a session of their own, which keeps the router's patches here
+# Time the signed-off view at SS on the extracted wires
 set trim_spef [file join $build_dir trim.spef]
-exec env EXTRACT_SOURCE=5_3_eco EXTRACT_SPEF=$trim_spef openroad -exit -no_init -threads [ord::thread_count] \
-  [file join flow scripts extract.tcl] >@ stdout 2>@ stderr
-load_database 5_3_eco
+load_extracted 5_3_eco $trim_spef
 set block [ord::get_db_block]
-read_spef $trim_spef
-
-# Time the signed-off view at SS
-set ::clock_tree_built 1
-read_constraints -keep_held
-set_propagated_clock [all_clocks]
 set summary [file join $reports trim_summary.txt]
 file delete $summary
 report_corner_slack $summary "routed and extracted, before the trim"
@@ -34,15 +26,15 @@ if {[dict size $chains] == 0} {
   error "found no memories"
 }
 
-# Measure as the flow's reports do: late arrivals, against the flops' mean
+# Measure as the clock reports do: midway arrivals, against the flops' mean
 proc flop_mean {} {
-  set flops [lindex [clock_sink_arrivals clock_late_arrival] 0]
+  set flops [lindex [clock_sink_arrivals] 0]
   return [expr {[tcl::mathop::+ {*}[dict values $flops]] / [dict size $flops]}]
 }
 
 proc memory_lead {name reference} {
   global memory_clock_pin
-  return [expr {$reference - [clock_late_arrival [get_pins $name/$memory_clock_pin]]}]
+  return [expr {$reference - [clock_arrival [get_pins $name/$memory_clock_pin]]}]
 }
 
 # Trim each memory's chain toward the lead's centre by threshold swaps alone
@@ -53,7 +45,7 @@ sta::worst_slack_cmd max
 set reference [flop_mean]
 set trim_report [file join $reports trim.txt]
 set channel [open $trim_report w]
-puts $channel [format "Flops mean %.1f ps at SS (late); lead target %.1f ps" $reference $memory_clock_lead]
+puts $channel [format "Flops mean %.1f ps at SS (midway); lead target %.1f ps" $reference $memory_clock_lead]
 set swaps 0
 dict for {name chain} $chains {
   set before [memory_lead $name $reference]
