@@ -43,7 +43,8 @@ them:
   lead on extracted wires*). A trial lane gave 36.9 to 38.6 ps, against
   27.3 ps for the member table in this build.
 - The three stages that extract in a session of their own share one
-  procedure. Run on this build's databases, each gave the same report.
+  procedure. Run on the databases of this build and of the trial lane, each
+  gave the same report as before.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -140,8 +141,8 @@ The test command, which CI runs, is:
 
 It checks that the generated vectors match their generator, runs the model's
 self-test, the testbench (`make test`, which ends with a line 'N passed, M
-failed'), the counter adder's unit run (`make unit-test`), `signoff run --only lock,design,bench` on both levels with coverage
-and mutants at the top, the lane flow through global placement with the
+failed'), the counter adder's unit run (`make unit-test`), `signoff run
+--only lock,design,bench` on both levels with coverage and mutants at the top, the lane flow through global placement with the
 floorplan and scan check (and that check failing on a spoiled database), and
 `signoff run --early` on the placed lane and the synthesized top.
 
@@ -154,7 +155,8 @@ floorplan and scan check (and that check failing on a spoiled database), and
 | `make top-final` | Top flow to GDS, with the lane built first |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then `make own-checks` |
 | `make handoff` | Copies the views of the present builds into build/handoff with a manifest, and keeps the text views in handoff/ |
-| `make own-checks` | Scan shift, four-state simulation, flat timing, clock report, partition budget report, cell figures and the IR sum across both levels |
+| `make top-ir` | Sign-off's IR check of the top alone, with both IR runs' reports and voltage files copied into build/checks/ir_inputs for the IR sum |
+| `make own-checks` | Scan shift, four-state simulation, flat timing, clock report, partition budget report, cell figures, the IR sum across both levels and the lane boundary check |
 | `make top-sources` | Copies the top's bump array into signoff/imlay_frr.bumps.toml, the sign-off power sources |
 
 build/ holds every result and is not part of the repository.
