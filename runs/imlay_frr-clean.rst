@@ -116,8 +116,8 @@ Hold buffers, top                              4.08%                4.08%
 
 The swap left the flat figures as they were. The whole run on the build before
 the swap was stopped once its budget report had failed, so its figures were not
-kept. What was not run on this build: ``signoff run
---release``, and a single ``make signoff`` from an empty build folder at one
-commit.
+kept. ``signoff run --release`` on this build at commit 02244b4 gave SIGNOFF
+PASS on 31 checks for the lane and 32 for the top. What was not run: a single
+``make signoff`` from an empty build folder at one commit.
 
 .. image:: imlay_frr_clean.png

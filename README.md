@@ -29,10 +29,11 @@ at commit 02244b4, whose flow is that of 8abb1f0. Both renewed runs/signoff.csv
 (`signoff run --record`). The project's own checks
 all pass on this build, and signoff/pending lists no item.
 
-Release 1.0 waits for one `make signoff` from a clean checkout of a single
-commit, with `signoff run --release` on both levels. These commits after
-8abb1f0 change the flow for that build, and the figures below are not from
-them:
+On the same build at commit 02244b4, `signoff run --release` gave SIGNOFF
+PASS on both levels (31 checks for the lane, 32 for the top). Release 1.0 still
+waits for one `make signoff` from a clean checkout of a single commit, since
+this build was continued at later commits and these commits after 8abb1f0
+change the flow for the next one. The figures below are not from them:
 
 - The top's scan stitch and global route stages run the generic stage
   scripts, with each level's choices in its settings. Run on the inputs of
