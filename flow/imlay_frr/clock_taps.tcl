@@ -57,8 +57,22 @@ proc move_pins {iterms net} {
   }
 }
 
+# Tell whether an instance is one of the tree builder's dummy loads (clkload*),
+# a cell that balances a net's load and whose outputs drive nothing
+proc dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Split the tree's leaf nets whose sinks spread wider than diameter (um)
-# A leaf net is a clknet_* net whose loads are all register or clock gate pins.
+# A leaf net is a clknet_* net whose loads are all register or clock gate pins,
+# or dummy loads, which move with the run that they stand in. A net of the tap
+# tree with a dummy load beside ten registers over 81 um was once left whole,
+# and its farthest clock pin came out at 75.7 ps of slew at TT once routed.
 # Its sinks are cut into runs along the wider axis, each at most diameter long,
 # the leaf driver moves to the first run's middle, and every later run gets a
 # buffer of the driver's cell, fed from the driver's own input and placed at the
@@ -81,7 +95,8 @@ proc split_wide_leaves {diameter} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {![$master isSequential] && ![string match ICG* [$master getName]]} {
+      if {![$master isSequential] && ![string match ICG* [$master getName]] \
+        && ![dummy_load [$iterm getInst]]} {
         set leaf 0
         break
       }
