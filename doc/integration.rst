@@ -11,7 +11,7 @@ west edge. The function is described in *Imlay-FRR specification*, and every
 port and register in *Imlay-FRR interface*.
 
 The figures in these notes come from one build of both levels, described in
-record *Clean build of both levels, and the boundary register swap*. The lane's
+record *Clean build of both levels at f46e967, and the dummy-load leaf split*. The lane's
 sign-off run is that build's whole run of ``signoff run signoff/frr_lane.toml``,
 and the top's is its whole run of ``signoff run signoff/imlay_frr.toml``. ``make
 clock-report``, ``make flat-timing``, ``make budget-report``, ``make ir-levels``
@@ -206,17 +206,17 @@ stays within the 15 ps allowed.
      - Latest arrival and skew, both levels (``make clock-report``)
    * - SS
      - 267.1 to 287.8 ps
-     - 216.8 ps
+     - 215.9 ps
      - 220.0 to 220.4 ps
      - 558.7 ps, 66.2 ps
    * - TT
      - not reported
-     - 164.4 ps
+     - 163.2 ps
      - not reported
      - not reported
    * - FF
      - 173.4 to 190.9 ps
-     - 135.1 ps
+     - 133.6 ps
      - 136.2 to 136.4 ps
      - 361.1 ps, 57.5 ps
 
@@ -263,13 +263,13 @@ The static drop limit of 2% per rail is shared as 0.8% inside a partition and
      - Run
    * - Partition
      - VDD
-     - 0.657% (4.60 mV)
+     - 0.654% (4.58 mV)
      - 0.8%
      - A clock buffer of the lane's tree
      - Lane sign-off run
    * - Partition
      - VSS
-     - 0.747% (5.23 mV)
+     - 0.744% (5.21 mV)
      - 0.8%
      - A clock buffer of the lane's tree
      - Lane sign-off run
@@ -365,12 +365,6 @@ Known limitations
 =========================================  ============================================  ======================
 Limitation                                 Figure                                        Run
 =========================================  ============================================  ======================
-Partition memory clock lead low            27.3 ps at SS for the member table in the     Record *frr_lane
-                                           clean build's lane (30.7 to 34.0 ps for the   memory clock lead on
-                                           others), against 30 to 40 ps. Timing passes   extracted wires*
-                                           at every corner. A trial lane with its taps
-                                           chosen for 40 ps gave 36.9 to 38.6 ps and
-                                           has not yet been built with a top
 Little margin left                         Lane IR drop 0.747% on VSS against 0.8%, top  Lane and top sign-off
                                            IR drop 1.176% on VDD against 1.2%, flat      runs,
                                            hold at FF +3.7 ps inside the partition       ``make flat-timing``

@@ -38,6 +38,9 @@ frr_lane-memory-lead, clean build      sign-off   +0.034      0          +0.004 
 frr_lane-memory-lead, taps for 40 ps   sign-off   +0.061      0          +0.004    0         0      3,911
 imlay_frr-clean, before the swap       extracted  +0.016      0          +0.006    0         0      3,162
 imlay_frr-clean                        sign-off   +0.016      0          +0.006    0         0      3,162
+frr_lane-release                       sign-off   +0.061      0          +0.004    0         0      3,911
+imlay_frr-release, first top           extracted  +0.009      0          +0.005    0         0      3,148
+imlay_frr-release                      sign-off   +0.022      0          +0.005    0         0      3,156
 =====================================  =========  ==========  =========  ========  ========  =====  ==========
 
 Records: *frr_lane placement at 0.941 ns*, *frr_lane
@@ -50,5 +53,5 @@ routed ECO*, *frr_lane rebuilt on the budgets of the first routed top* and
 *imlay_frr on the rebuilt lane, to global route*, *imlay_frr routed on the
 rebuilt lane, and the counter RAM trim*, *frr_lane memory clock lead on
 extracted wires* and *Clean build of both levels, and the boundary register
-swap*. The sign-off row's hold figure is the worst over SS, TT and FF,
+swap* and *Clean build of both levels at f46e967, and the dummy-load leaf split*. The sign-off row's hold figure is the worst over SS, TT and FF,
 and those of the top's routing rows over SS and FF.

@@ -13,16 +13,16 @@ frr_lane,synth_cells,17361
 frr_lane,timed_endpoints,28452
 frr_lane,wire_length_um,215144
 imlay_frr,bench_mheaders_per_s,4184
-imlay_frr,cell_area_um2,3161.88
+imlay_frr,cell_area_um2,3156.02
 imlay_frr,core_area_um2,101546
 imlay_frr,die_area_um2,102952
 imlay_frr,excepted_endpoints,10627
 imlay_frr,exceptions,30
-imlay_frr,hold_slack_ns,0.005945
+imlay_frr,hold_slack_ns,0.005007
 imlay_frr,max_delays_ns,8.191
 imlay_frr,period_ns,0.941
-imlay_frr,power_mw,217.624
-imlay_frr,setup_slack_ns,0.015587
+imlay_frr,power_mw,216.854
+imlay_frr,setup_slack_ns,0.022491
 imlay_frr,synth_cells,14849
 imlay_frr,timed_endpoints,27882
-imlay_frr,wire_length_um,332267
+imlay_frr,wire_length_um,331368

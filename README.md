@@ -8,7 +8,7 @@ level (`imlay_frr`) holds the APB3 register block, the table-write path, the
 port liveness monitor and the repair counters in eight two-port SRAMs. The
 process is ASAP7 and the core clock is 1.0625 GHz (0.941 ns).
 
-![Routed top level](runs/imlay_frr_clean.png)
+![Routed top level](runs/imlay_frr_release.png)
 
 The picture is the routed top level: the L-shaped outline with the lookup
 block's notch in the north-east, the four partitions in the south arm and the
@@ -16,75 +16,58 @@ top logic with its counter RAMs in the west arm.
 
 ## Status
 
-Both levels give SIGNOFF PASS, and release 1.0 is not yet made.
+Both levels give SIGNOFF PASS and every own check passes on one build made
+from a clean checkout; release 1.0 is not yet declared, since `signoff run
+--release` has not been run on this build.
 
-The figures below come from one build, described in record *Clean build of
-both levels, and the boundary register swap*. Both levels were built from an
-empty build folder on a fresh checkout of commit e3aa7ea, the lane to its
-views and the top to its trim stage. The top's new boundary register stage
-and the stages after it were then run at commit 8abb1f0 on a copy of that
-build, where `make top-final` found every earlier stage up to date. The lane's
-whole sign-off run passed 29 checks, at commit e3aa7ea, and the top's passed 31,
-at commit 02244b4, whose flow is that of 8abb1f0. Both renewed runs/signoff.csv
-(`signoff run --record`). The project's own checks
-all pass on this build, and signoff/pending lists no item.
-
-On the same build at commit 02244b4, `signoff run --release` gave SIGNOFF
-PASS on both levels (31 checks for the lane, 32 for the top). Release 1.0 still
-waits for one `make signoff` from a clean checkout of a single commit, since
-this build was continued at later commits and these commits after 8abb1f0
-change the flow for the next one. The figures below are not from them:
-
-- The top's scan stitch and global route stages run the generic stage
-  scripts, with each level's choices in its settings. Run on the inputs of
-  this build, all four stages (both levels) gave the same DEF, global-route
-  guides and reports as the scripts they replaced.
-- The lane's memory taps are chosen for 40 ps of lead, and every memory
-  clock step aims in the clock reports' terms (record *frr_lane memory clock
-  lead on extracted wires*). A trial lane gave 36.9 to 38.6 ps, against
-  27.3 ps for the member table in this build.
-- The three stages that extract in a session of their own share one
-  procedure. Run on the databases of this build and of the trial lane, each
-  gave the same report as before.
+The figures below come from that build. The lane was built from an empty
+build folder on a fresh checkout of commit f46e967 (`make lane-views`, 52
+minutes), and its whole run gave SIGNOFF PASS on 30 checks. The top's first
+build on it failed `clocks` (75.7 ps of clock-pin slew at TT on
+`u_counters2.event_bytes[0]_reg`, against 60) and the budget report (hold at FF
+on `u_lane2` `rep_bytes[0]`, 10.5 ps over). One cause: the tree stage's leaf
+split skipped a tap net that carried a dummy load (`clkload3`) beside ten
+registers over 81 um. Commit c39b658 splits such nets too. The top was then
+rebuilt from its tree stage at c39b658 on a copy of that build, where
+`make top-final` found every earlier stage (and the lane) up to date by their
+input stamps. The top's whole run gave SIGNOFF PASS on 31 checks, and
+`make -k own-checks` passed every check. Both whole runs renewed
+runs/signoff.csv (`signoff run --record`). signoff/pending lists no item.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane whole run |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | lane whole run |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | top whole run |
-| Lane setup, SS | at least 0 | +0.034 ns | lane whole run |
-| Lane hold, SS, TT, FF | at least 0 | +0.009, +0.008, +0.004 ns | lane whole run |
-| Lane IR drop, VDD and VSS | at most 0.8% | 0.657%, 0.747% | lane whole run |
-| Lane clock-pin slew, TT | at most 60 ps | 35.0 ps | lane whole run |
-| Lane hold buffers | under 10% | 7.89% | `make cell-figures` |
-| Lane memory clock lead, SS | 30 to 40 ps | 30.7 to 34.0 ps, member table 27.3 ps (miss) | lane stage `4_abstract_slow` report |
-| Top setup, SS | at least 0 | +0.016 ns | top whole run |
-| Top hold, SS, TT, FF | at least 0 | +0.017, +0.009, +0.006 ns | top whole run |
-| Top IR drop, VDD and VSS | at most 1.2% | 1.176%, 0.806% | `make top-ir` |
-| Top clock-pin slew, TT | at most 60 ps | 57.3 ps | top whole run |
-| Top hold buffers | under 10% | 4.08% | `make cell-figures` |
+| Lane setup, SS | at least 0 | +0.061 ns | lane whole run |
+| Lane hold, SS, TT, FF | at least 0 | +0.007, +0.008, +0.004 ns | lane whole run |
+| Lane IR drop, VDD and VSS | at most 0.8% | 0.654%, 0.744% | lane whole run |
+| Lane clock-pin slew, TT | at most 60 ps | 34.3 ps | lane whole run |
+| Lane hold buffers | under 10% | 7.86% | lane stage `6_final` report |
+| Lane memory clock lead, SS | 30 to 40 ps | 36.9 to 38.6 ps | lane stage `4_abstract_slow` report |
+| Top setup, SS | at least 0 | +0.022 ns | top whole run |
+| Top hold, SS, TT, FF | at least 0 | +0.023, +0.012, +0.005 ns | top whole run |
+| Top IR drop, VDD and VSS | at most 1.2% | 1.176%, 0.805% | `make top-ir` |
+| Top clock-pin slew, TT | at most 60 ps | 36.6 ps | top whole run |
+| Top hold buffers | under 10% | 3.95% | top stage `6_final` report |
 | SLVT cells, each level | at most 25% | 0% | `make cell-figures` |
-| Flat timing, both modes | at least 0 | setup +15.6 ps at SS, hold +16.6 ps at SS and +3.7 ps at FF | `make flat-timing` |
-| Insertion and skew across both levels | 595 ps, 100 ps | 558.7 and 66.2 ps at SS, 361.1 and 57.5 ps at FF | `make clock-report` |
-| Partition latency, extracted less assumed | within 15 ps | +3.2 to +3.6 ps at SS, +1.1 to +1.3 ps at FF | `make clock-report` |
-| Counter RAM clock lead, SS | 30 to 40 ps | 30.6 to 36.7 ps | `make clock-report` |
-| Partition budgets, four contexts | every budget kept | every copy keeps every budget; least margin 3.3 ps (`u_lane2` `out_data[825]`, hold at FF), 5.6 ps on the top-side inputs | `make budget-report` |
-| IR drop across both levels | at most 2% per rail | 1.397% VDD, 1.140% VSS (`u_lane0`) | `make ir-levels` |
+| Flat timing, both modes | at least 0 | setup +33.2 ps at SS, hold +20.7 ps at SS and +4.3 ps at FF | `make flat-timing` |
+| Insertion and skew across both levels | 595 ps, 100 ps | 569.9 and 74.5 ps at SS, 368.9 and 56.5 ps at FF | `make clock-report` |
+| Partition latency, extracted less assumed | within 15 ps | +3.2 to +3.7 ps at SS, +1.2 to +1.4 ps at FF | `make clock-report` |
+| Counter RAM clock lead, SS | 30 to 40 ps | 34.0 to 36.8 ps | `make clock-report` |
+| Partition budgets, four contexts | every budget kept | every copy keeps every budget; least margin 3.2 ps (`u_lane3` `out_data[181]`) | `make budget-report` |
+| IR drop across both levels | at most 2% per rail | 1.391% VDD, 1.135% VSS (`u_lane0`) | `make ir-levels` |
 | Scan shift | every chain | 37 chains, the longest 805 flops | `make scan-shift` |
 | Four-state | no unknown control output | pass, no control output unknown after reset | `make four-state` |
 | Coverage | 90% | 99.0% of lines, 98.6% of branches | top whole run |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | `signoff run --only mutants`, commit fbe8373 |
 | Throughput | 4,180 M headers/s | 4,184 M headers/s | top whole run |
 
-The lane's whole run was made at commit e3aa7ea, before the lane tests that
-kill its chip-enable mutants, so its own mutant figure is 28 of 30 and 18 of
-20. The top's run is at the later commit and counts 29 of 30 and 20 of 20.
-
 Open:
 
-- Release 1.0, as above.
-- The lane's member table leads the flops by 27.3 ps at SS in this build,
-  against 30 to 40 ps. Timing passes at every corner. The fix is in the flow
-  and reaches a build with the next `make signoff`.
+- Release 1.0: `signoff run --release` on both levels of this build,
+  `make handoff` for its manifest, and doc/release-1.0.rst. The manifest in
+  handoff/ is still that of the earlier build; the LEF, Liberty and SDC files
+  kept there are this build's.
 - Two mutants survive sign-off's mutants check. At the top, the propagate
   term of bits 39 and 38 in lane 2's byte adder changes a count only when a
   carry passes bits 17 to 39, which needs 2^40 bytes in one count (at least
@@ -94,9 +77,9 @@ Open:
   from the member word is inverted, and Verilator uses only the seven index
   bits that address the 128-bit word, so no bench run can tell the mutant
   from the design.
-- Margins are small in places: the lane's IR drop on VSS (0.747% of 0.8%),
+- Margins are small in places: the lane's IR drop on VSS (0.744% of 0.8%),
   the top's on VDD (1.176% of 1.2%), and hold at FF inside the partition
-  copies in the flat run (+3.7 ps).
+  copies in the flat run (+4.3 ps).
 
 ### RTL freeze
 
