@@ -208,7 +208,7 @@ stays within the 15 ps allowed.
      - 267.1 to 287.8 ps
      - 215.9 ps
      - 220.0 to 220.4 ps
-     - 558.7 ps, 66.2 ps
+     - 569.9 ps, 74.5 ps
    * - TT
      - not reported
      - 163.2 ps
@@ -218,7 +218,7 @@ stays within the 15 ps allowed.
      - 173.4 to 190.9 ps
      - 133.6 ps
      - 136.2 to 136.4 ps
-     - 361.1 ps, 57.5 ps
+     - 368.9 ps, 56.5 ps
 
 The limits are 595 ps of insertion and 100 ps of skew across both levels.
 Inside a partition the SRAM clock pins are clocked ahead of the flops, because
@@ -281,14 +281,14 @@ The static drop limit of 2% per rail is shared as 0.8% inside a partition and
      - Top sign-off run (``make top-ir``)
    * - Top
      - VSS
-     - 0.806% (5.64 mV)
+     - 0.805% (5.64 mV)
      - 1.2%
      - The same tap buffer
      - Top sign-off run (``make top-ir``)
 
 Across both levels, ``make ir-levels`` adds the top's worst drop at each
 partition copy's supply pins to the partition's own worst drop. The largest
-sums are 1.397% on VDD and 1.140% on VSS, both at ``u_lane0``, against 2%.
+sums are 1.391% on VDD and 1.135% on VSS, both at ``u_lane0``, against 2%.
 
 Power in the workload run at TT is 38.27 mW per lane (lane sign-off run) and
 217.6 mW for the whole design with its four lanes (top sign-off run), with the
@@ -365,10 +365,10 @@ Known limitations
 =========================================  ============================================  ======================
 Limitation                                 Figure                                        Run
 =========================================  ============================================  ======================
-Little margin left                         Lane IR drop 0.747% on VSS against 0.8%, top  Lane and top sign-off
+Little margin left                         Lane IR drop 0.744% on VSS against 0.8%, top  Lane and top sign-off
                                            IR drop 1.176% on VDD against 1.2%, flat      runs,
-                                           hold at FF +3.7 ps inside the partition       ``make flat-timing``
-                                           copies, flat setup at SS +15.6 ps
+                                           hold at FF +4.3 ps inside the partition       ``make flat-timing``
+                                           copies, flat setup at SS +33.2 ps
 SRAMs have a typical timing view only      They take 10% derate, and paths through       Both sign-off runs
                                            them, their power and the IR drop are
                                            estimates
