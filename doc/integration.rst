@@ -165,14 +165,14 @@ synchronizer flop is bounded, to 941 ps (5 ns for ``apb_rst_n``).
 
 The reference is the mean arrival at the registers of each clock, midway
 between early and late with 5% OCV (top sign-off run). The ``func`` SDC ties
-it to the register nearest that mean, ``lane_live[89]_reg`` for ``clk`` and
-``apb_rdata[23]_reg`` for ``apb_clk``.
+it to the register nearest that mean, ``u_counters0.bytes_sum[57]_reg`` for ``clk``
+and ``table_data[195]_reg`` for ``apb_clk``.
 
 =============  ========  ========  ========
 Clock          SS        TT        FF
 =============  ========  ========  ========
-``clk``        496.8 ps  377.4 ps  309.8 ps
-``apb_clk``    287.9 ps  207.9 ps  162.8 ps
+``clk``        504.5 ps  384.4 ps  316.3 ps
+``apb_clk``    274.5 ps  196.6 ps  152.4 ps
 =============  ========  ========  ========
 
 The lane's budgets for its four placed contexts are in *Imlay-FRR
@@ -205,9 +205,9 @@ stays within the 15 ps allowed.
      - Latency extracted (``make clock-report``)
      - Latest arrival and skew, both levels (``make clock-report``)
    * - SS
-     - 267.1 to 287.8 ps
+     - 275.0 to 297.0 ps
      - 215.9 ps
-     - 220.0 to 220.4 ps
+     - 219.1 to 219.6 ps
      - 569.9 ps, 74.5 ps
    * - TT
      - not reported
@@ -215,9 +215,9 @@ stays within the 15 ps allowed.
      - not reported
      - not reported
    * - FF
-     - 173.4 to 190.9 ps
+     - 178.9 to 197.4 ps
      - 133.6 ps
-     - 136.2 to 136.4 ps
+     - 134.8 to 135.0 ps
      - 368.9 ps, 56.5 ps
 
 The limits are 595 ps of insertion and 100 ps of skew across both levels.
@@ -290,8 +290,8 @@ Across both levels, ``make ir-levels`` adds the top's worst drop at each
 partition copy's supply pins to the partition's own worst drop. The largest
 sums are 1.391% on VDD and 1.135% on VSS, both at ``u_lane0``, against 2%.
 
-Power in the workload run at TT is 38.27 mW per lane (lane sign-off run) and
-217.6 mW for the whole design with its four lanes (top sign-off run), with the
+Power in the workload run at TT is 38.07 mW per lane (lane sign-off run) and
+216.9 mW for the whole design with its four lanes (top sign-off run), with the
 SRAMs at the powers that the specification gives.
 
 Scan
@@ -377,8 +377,8 @@ No SRAM layout in the GDS                  The ``fakeram`` and ``fakeregfile`` m
                                            in DRC and LVS
 DRC on sampled windows                     36 of the lane's 153 windows and 211 of the   Both sign-off runs
                                            top's 1,053. Markers of rules that stock
-                                           blocks break too (16,159 in the lane,
-                                           129,247 at the top) are not judged
+                                           blocks break too (15,288 in the lane,
+                                           284,132 at the top) are not judged
 No device-level LVS                        The kit has no LVS deck. Metal and vias are   Both sign-off runs
                                            traced to the cell pins
 One set of extraction rules                The SS, TT and FF SPEF files of a level are   Stage ``6_final`` of
@@ -387,8 +387,8 @@ One set of extraction rules                The SS, TT and FF SPEF files of a lev
 Lane Liberty in ``func`` only              ``scan_en`` is held at 0 and has no arc.      ``make flat-timing``
                                            Shift through the lanes is timed flat,
                                            where the shift mode's worst setup is
-                                           +141.6 ps at SS and its worst hold
-                                           +16.6 ps at SS and +3.7 ps at FF
+                                           +129.7 ps at SS and its worst hold
+                                           +20.7 ps at SS and +4.3 ps at FF
 ``shift`` SDC needs the sign-off           It sources the sign-off's ``sdc.tcl`` and     No run
                                            must be read on the routed database
 One surviving mutant at the top            The propagate term of bits 39 and 38 in       ``signoff run --only
@@ -402,4 +402,11 @@ One surviving mutant in the lane           Bit 8 of the index that picks the rep
                                            Verilator uses only the seven index bits
                                            that address the 128-bit word, so the
                                            mutant reads the same bits as the design
+A second surviving mutant in the lane      ``u_write_port.pending`` held at 0 in the     ``signoff run
+                                           write port's accept term, so that a second    --release`` in the
+                                           request replaces a pending one. The lane's    lane
+                                           own bench catches it, but a release counts
+                                           only the top's bench, whose table-write
+                                           engine never sends a request to a lane
+                                           whose write is pending
 =========================================  ============================================  ======================

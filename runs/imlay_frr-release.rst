@@ -49,7 +49,28 @@ Hold buffers, top                              3.72%               3.95%
 =============================================  ==================  ==================
 
 The top's whole run gave SIGNOFF PASS on 31 checks, and every own check passed
-(``make -k own-checks``). Not run on this build: ``signoff run --release`` and
-``make handoff``.
+(``make -k own-checks``).
+
+Release runs and hand-off
+-------------------------
+
+On the same build, at commit dbfbd55 (whose flow inputs equal those of
+c39b658; ``make lane-views top-final`` reported every stage up to date),
+``signoff run --release`` ran on both levels side by side, the lane on 4 jobs
+and the top on 8 (about 22 minutes). Their last lines::
+
+    SIGNOFF PASS frr_lane: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS imlay_frr: 32 passed; not applicable: frozen, antenna
+
+A release counts only the bench of the design file, so the lane's own bench
+(``tb/frr_lane_tb.sv``) does not count there, and the lane's control draw
+keeps a survivor that that bench catches::
+
+    note: survivor 91 (control): rtl/lane/frr_lane_write_port.sv:41: u_write_port.pending stuck at 0 in '~pending', in the logic of u_write_port.accept
+
+Mutants caught: lane 29 of 30 and 19 of 20 in control, top 29 of 30 and 20 of
+20. ``make handoff`` then copied the 20 views (358,204,161 bytes) and wrote
+``handoff/manifest.tsv``; the kept LEF, Liberty and SDC files equal the
+committed ones.
 
 .. image:: imlay_frr_release.png

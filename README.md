@@ -16,9 +16,10 @@ top logic with its counter RAMs in the west arm.
 
 ## Status
 
-Both levels give SIGNOFF PASS and every own check passes on one build made
-from a clean checkout; release 1.0 is not yet declared, since `signoff run
---release` has not been run on this build.
+Release 1.0 is the commit that adds doc/release-1.0.rst: both levels give
+SIGNOFF PASS in a whole run and in a release run (`signoff run --release`),
+and every own check passes, on one build made from a clean checkout.
+`make handoff` wrote handoff/manifest.tsv from that build.
 
 The figures below come from that build. The lane was built from an empty
 build folder on a fresh checkout of commit f46e967 (`make lane-views`, 52
@@ -32,7 +33,9 @@ rebuilt from its tree stage at c39b658 on a copy of that build, where
 `make top-final` found every earlier stage (and the lane) up to date by their
 input stamps. The top's whole run gave SIGNOFF PASS on 31 checks, and
 `make -k own-checks` passed every check. Both whole runs renewed
-runs/signoff.csv (`signoff run --record`). signoff/pending lists no item.
+runs/signoff.csv (`signoff run --record`). The release runs on the same build
+gave SIGNOFF PASS on 31 checks (lane) and 32 checks (top). signoff/pending
+lists no item.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,16 +62,15 @@ runs/signoff.csv (`signoff run --record`). signoff/pending lists no item.
 | Scan shift | every chain | 37 chains, the longest 805 flops | `make scan-shift` |
 | Four-state | no unknown control output | pass, no control output unknown after reset | `make four-state` |
 | Coverage | 90% | 99.0% of lines, 98.6% of branches | top whole run |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, lane 29 of 30 and 20 of 20 | `signoff run --only mutants`, commit fbe8373 |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, lane 29 of 30 and 19 of 20 | release runs |
 | Throughput | 4,180 M headers/s | 4,184 M headers/s | top whole run |
 
 Open:
 
-- Release 1.0: `signoff run --release` on both levels of this build,
-  `make handoff` for its manifest, and doc/release-1.0.rst. The manifest in
-  handoff/ is still that of the earlier build; the LEF, Liberty and SDC files
-  kept there are this build's.
-- Two mutants survive sign-off's mutants check. At the top, the propagate
+- The release build's top was continued from its tree stage at c39b658 on a
+  copy of the first build; a rebuild from an empty folder at the release
+  commit has not been run to its end.
+- Three mutants survive the release runs. At the top, the propagate
   term of bits 39 and 38 in lane 2's byte adder changes a count only when a
   carry passes bits 17 to 39, which needs 2^40 bytes in one count (at least
   16.8 million repaired headers, minutes of bench time). The adder's unit
@@ -76,7 +78,12 @@ Open:
   benches. In the lane, bit 8 of the index that picks the repair list index
   from the member word is inverted, and Verilator uses only the seven index
   bits that address the 128-bit word, so no bench run can tell the mutant
-  from the design.
+  from the design. Also in the lane, `u_write_port.pending` held at 0 in the
+  write port's accept term lets a second request replace a pending one. The
+  lane's own bench (tb/frr_lane_tb.sv, runs `pending`) catches it, and
+  sign-off counts that bench in its normal runs but not at a release, where
+  only the top's bench counts; the top's table-write engine never sends a
+  request to a lane whose write is pending.
 - Margins are small in places: the lane's IR drop on VSS (0.744% of 0.8%),
   the top's on VDD (1.176% of 1.2%), and hold at FF inside the partition
   copies in the flat run (+4.3 ps).
@@ -111,6 +118,7 @@ a report, a review finding or a failing test.
   check, each planted with a bad input as a sign-off fault.
 - Hand-off views, with their manifest, from `make handoff` (handoff/ keeps
   the LEF, Liberty and SDC files).
+- Release 1.0: its notes, figures and open items in doc/release-1.0.rst.
 
 ## Using the repository
 
