@@ -11,7 +11,9 @@ west edge. The function is described in *Imlay-FRR specification*, and every
 port and register in *Imlay-FRR interface*.
 
 The figures in these notes come from one build of both levels, described in
-record *Clean build of both levels at f46e967, and the dummy-load leaf split*. The lane's
+record *Clean build of both levels at f46e967, and the dummy-load leaf split*,
+and are repeated by the release 1.0 build of record *Release 1.0 build from an
+empty folder*, which gave the same sign-off figures. The lane's
 sign-off run is that build's whole run of ``signoff run signoff/frr_lane.toml``,
 and the top's is its whole run of ``signoff run signoff/imlay_frr.toml``. ``make
 clock-report``, ``make flat-timing``, ``make budget-report``, ``make ir-levels``

@@ -1,24 +1,29 @@
 Imlay-FRR release 1.0
 =====================
 
-Release 1.0 is the commit of this repository that adds this document. Its
-figures come from one build, made in two steps:
+Release 1.0 is commit 0320543 of this repository, the commit that added this
+document; the README names it. The commits after it change only documents,
+run records and the hand-off manifest: they add the record of the build below
+and the manifest that the release commit's checkout wrote.
 
-- The lane: a fresh checkout of commit f46e967 with an empty build folder,
-  ``make lane-views`` (52 minutes at 8 threads a stage).
-- The top: first built on that lane at f46e967, then rebuilt from its tree
-  stage ``4_1_cts`` at commit c39b658, which changed only the tree stage's
-  leaf split (``flow/imlay_frr/clock_taps.tcl``). ``make top-final`` found
-  every earlier stage of the top, and the whole lane, up to date by their
-  input stamps, and ran ``4_1_cts`` to ``6_final`` and the stages after it.
+The release's figures come from one build of both levels that ``make
+signoff`` made from an empty build folder on a fresh checkout of commit
+dbfbd55, the lane first, with the thread counts fixed in the makefiles: the
+lane in 47 minutes of stage time, the top in 73, then the lane's whole
+sign-off run, the top's IR run, the top's whole run and the own checks. Every
+step passed. The commits from dbfbd55 to the release change only documents,
+run records and the hand-off manifest, and no flow, constraint, RTL, bench or
+sign-off input. The checkout was then moved to 0320543, where ``make
+lane-views top-final`` found every stage up to date, ``signoff run --release``
+passed on both levels and ``make handoff`` wrote the manifest.
 
-The commits after c39b658 up to the release change only the hand-off views
-kept in ``handoff/``, the manifest, ``runs/signoff.csv``, the generated reports
-in ``doc/``, the run records and the documents. At the release commit,
-``make lane-views top-final`` reports every stage of that build up to date.
-The build is described in record *Clean build of both levels at f46e967, and
-the dummy-load leaf split*. It was not repeated from an empty build folder at
-the release commit.
+That build repeats the earlier one of record *Clean build of both levels at
+f46e967, and the dummy-load leaf split*, whose top was continued from its tree
+stage on a copy of the build: the final netlists, DEF and SDC files and the
+lane's LEF and Liberty views of both builds are the same bytes, the SPEF files
+differ only in their date line, and KLayout's layout comparison finds the GDS
+files identical. Its figures are therefore those of that record. The build is
+described in record *Release 1.0 build from an empty folder*.
 
 What the release holds
 ----------------------
@@ -49,21 +54,21 @@ SPEF files are large and are not kept in the repository. ``make signoff``
 rebuilds them. ``make handoff`` copies every view into ``build/handoff``,
 fails if a view differs from the file that a sign-off run read, and writes the
 manifest. The manifest's commit column names the checkout that copied the
-views, commit dbfbd55, whose flow inputs equal those of c39b658.
+views, the release commit.
 
 Figures
 -------
 
-The runs are those of record *Clean build of both levels at f46e967, and the
-dummy-load leaf split*, and the release runs on the same build
+The runs are the steps of ``make signoff`` of record *Release 1.0 build from
+an empty folder*, and the release runs on the same build
 (``signoff run --release``, which holds the release bars and counts only the
 bench of ``designs/*.json``, not the extra benches).
 
 ==========================================  ====================  ==========================================  ==============================
 Target                                      Limit                 Measured                                    Run
 ==========================================  ====================  ==========================================  ==============================
-Lane sign-off                               SIGNOFF PASS          SIGNOFF PASS, 30 checks; 31 at release      lane whole and release runs
-Top sign-off                                SIGNOFF PASS          SIGNOFF PASS, 31 checks; 32 at release      top whole and release runs
+Lane sign-off                               SIGNOFF PASS          SIGNOFF PASS, 31 checks, whole and release  lane whole and release runs
+Top sign-off                                SIGNOFF PASS          SIGNOFF PASS, 32 checks, whole and release  top whole and release runs
 Lane setup, SS                              at least 0            +0.061 ns                                   lane whole run
 Lane hold, SS, TT, FF                       at least 0            +0.007, +0.008, +0.004 ns                   lane whole run
 Lane IR drop, VDD and VSS                   at most 0.8%          0.654%, 0.744%                              lane whole run
@@ -105,7 +110,7 @@ platform at ``$FLOW_HOME``. From a clean checkout of the release commit::
     make handoff
 
 ``make signoff`` builds the lane (about 50 minutes, 8 threads a stage), then
-the top (about 110 minutes, 4 threads a stage and 8 for detailed routing),
+the top (about 75 minutes, 4 threads a stage and 8 for detailed routing),
 then runs ``signoff run`` on the lane, the top's IR run
 alone (``make top-ir``), ``signoff run`` on the top and ``make own-checks``.
 It fails if any of them fails. Every stage's result carries a stamp of its
@@ -115,8 +120,6 @@ changed. The thread count of every stage is fixed in the makefiles.
 What is open
 ------------
 
-- The release build's top was continued from its tree stage at c39b658 on a
-  copy of the first build, not rebuilt from an empty folder at that commit.
 - Three mutants survive the release runs' draws. At the top, the propagate
   term of bits 39 and 38 in lane 2's byte adder, held at 0, changes a count
   only after at least 16,761,104 events of 65,599 bytes; the adder's unit run

@@ -41,6 +41,8 @@ imlay_frr-clean                        sign-off   +0.016      0          +0.006 
 frr_lane-release                       sign-off   +0.061      0          +0.004    0         0      3,911
 imlay_frr-release, first top           extracted  +0.009      0          +0.005    0         0      3,148
 imlay_frr-release                      sign-off   +0.022      0          +0.005    0         0      3,156
+frr_lane-release-build                 sign-off   +0.061      0          +0.004    0         0      3,911
+imlay_frr-release-build                sign-off   +0.022      0          +0.005    0         0      3,156
 =====================================  =========  ==========  =========  ========  ========  =====  ==========
 
 Records: *frr_lane placement at 0.941 ns*, *frr_lane
@@ -53,5 +55,6 @@ routed ECO*, *frr_lane rebuilt on the budgets of the first routed top* and
 *imlay_frr on the rebuilt lane, to global route*, *imlay_frr routed on the
 rebuilt lane, and the counter RAM trim*, *frr_lane memory clock lead on
 extracted wires* and *Clean build of both levels, and the boundary register
-swap* and *Clean build of both levels at f46e967, and the dummy-load leaf split*. The sign-off row's hold figure is the worst over SS, TT and FF,
+swap* and *Clean build of both levels at f46e967, and the dummy-load leaf split* and
+*Release 1.0 build from an empty folder*. The sign-off row's hold figure is the worst over SS, TT and FF,
 and those of the top's routing rows over SS and FF.

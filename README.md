@@ -16,31 +16,28 @@ top logic with its counter RAMs in the west arm.
 
 ## Status
 
-Release 1.0 is the commit that adds doc/release-1.0.rst: both levels give
-SIGNOFF PASS in a whole run and in a release run (`signoff run --release`),
-and every own check passes, on one build made from a clean checkout.
-`make handoff` wrote handoff/manifest.tsv from that build.
+Release 1.0 is commit 0320543 (notes in doc/release-1.0.rst). On a fresh
+checkout with an empty build folder, `make signoff` built both levels, the
+lane first, and gave SIGNOFF PASS in both whole runs (lane 31 checks, top 32)
+with every own check passing; at the release commit `signoff run --release`
+passed on both levels and `make handoff` wrote handoff/manifest.tsv
+(record *Release 1.0 build from an empty folder*). signoff/pending lists no
+item.
 
-The figures below come from that build. The lane was built from an empty
-build folder on a fresh checkout of commit f46e967 (`make lane-views`, 52
-minutes), and its whole run gave SIGNOFF PASS on 30 checks. The top's first
-build on it failed `clocks` (75.7 ps of clock-pin slew at TT on
-`u_counters2.event_bytes[0]_reg`, against 60) and the budget report (hold at FF
-on `u_lane2` `rep_bytes[0]`, 10.5 ps over). One cause: the tree stage's leaf
-split skipped a tap net that carried a dummy load (`clkload3`) beside ten
-registers over 81 um. Commit c39b658 splits such nets too. The top was then
-rebuilt from its tree stage at c39b658 on a copy of that build, where
-`make top-final` found every earlier stage (and the lane) up to date by their
-input stamps. The top's whole run gave SIGNOFF PASS on 31 checks, and
-`make -k own-checks` passed every check. Both whole runs renewed
-runs/signoff.csv (`signoff run --record`). The release runs on the same build
-gave SIGNOFF PASS on 31 checks (lane) and 32 checks (top). signoff/pending
-lists no item.
+The figures below come from that build. It ran at commit dbfbd55, whose flow,
+constraint, RTL, bench and sign-off inputs equal those of the release commit.
+It repeats the build of record *Clean build of both levels at f46e967, and the
+dummy-load leaf split* (lane from an empty folder at f46e967, top continued
+from its tree stage at c39b658, the commit that made the tree stage's leaf
+split count the tree builder's dummy loads): the same final netlists, DEF,
+SDC and lane views byte for byte, SPEF equal but for the date line, the same
+GDS layout, and equal sign-off figures. runs/signoff.csv was renewed
+(`signoff run --record`) from that earlier build.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | lane whole run |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | top whole run |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, whole and release runs | lane whole and release runs |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks, whole and release runs | top whole and release runs |
 | Lane setup, SS | at least 0 | +0.061 ns | lane whole run |
 | Lane hold, SS, TT, FF | at least 0 | +0.007, +0.008, +0.004 ns | lane whole run |
 | Lane IR drop, VDD and VSS | at most 0.8% | 0.654%, 0.744% | lane whole run |
@@ -67,9 +64,6 @@ lists no item.
 
 Open:
 
-- The release build's top was continued from its tree stage at c39b658 on a
-  copy of the first build; a rebuild from an empty folder at the release
-  commit has not been run to its end.
 - Three mutants survive the release runs. At the top, the propagate
   term of bits 39 and 38 in lane 2's byte adder changes a count only when a
   carry passes bits 17 to 39, which needs 2^40 bytes in one count (at least
