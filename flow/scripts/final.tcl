@@ -2,6 +2,54 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] figures.tcl]
+
+# Put the derates that name an object into a fixed order, in place.
+# OpenSTA's write_sdc writes the derates of library cells (and of nets and
+# instances) by walking maps keyed by the objects' addresses in memory, so
+# their order depends on where the run happened to allocate the libraries:
+# two builds of the same inputs wrote the memories' derates in either order.
+# A stable sort on the object text fixes the order and keeps every line, so
+# the file means the same: each macro's early and late derate stays written
+# once for each corner library that holds a cell of that name, as written.
+# Every other section of the file is written in port order or sorted by name.
+proc order_object_derates {path} {
+  set file [open $path]
+  set lines [split [read -nonewline $file] "\n"]
+  close $file
+  set first -1
+  set last -1
+  set index 0
+  foreach line $lines {
+    if {[regexp {^set_timing_derate .* \[get_[a-z_]+ } $line]} {
+      if {$first >= 0 && $last != $index - 1} {
+        error "order_object_derates: the object derates of $path are not one block"
+      }
+      if {$first < 0} {
+        set first $index
+      }
+      set last $index
+    }
+    incr index
+  }
+  if {$first < 0} {
+    return
+  }
+  set keyed {}
+  foreach line [lrange $lines $first $last] {
+    lappend keyed [list [string range $line [string first " \[get_" $line] end] $line]
+  }
+  set ordered {}
+  # lsort is a merge sort, which keeps the written order of equal keys.
+  foreach pair [lsort -index 0 $keyed] {
+    lappend ordered [lindex $pair 1]
+  }
+  set lines [lreplace $lines $first $last {*}$ordered]
+  set file [open $path w]
+  puts $file [join $lines "\n"]
+  close $file
+  puts "Ordered [llength $ordered] object derates in $path"
+}
+
 set source 5_2_route
 if {[info exists ::env(FINAL_SOURCE)]} {
   set source $::env(FINAL_SOURCE)
@@ -50,6 +98,7 @@ set ::clock_tree_built 1
 read_constraints -keep_held
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp [file join $build_dir 6_final.sdc]
+order_object_derates [file join $build_dir 6_final.sdc]
 
 # Report slack and cells
 set summary [file join $reports final_summary.txt]

@@ -24,6 +24,18 @@ passed on both levels and `make handoff` wrote handoff/manifest.tsv
 (record *Release 1.0 build from an empty folder*). signoff/pending lists no
 item.
 
+That pass does not hold for every build. A later `make signoff` from a fresh
+clone of bfe3caf, with an empty build folder on another host, built both
+levels with every figure below unchanged and every own check passing, but
+the lane's whole run failed `rebuilt` (30 passed): the lane's written SDC
+(handoff/frr_lane/frr_lane_func.sdc) held the memories' derates in the other
+order, so the committed view differed from the build's. With the lane not
+signed off, the top's `levels` check failed too (31 passed). Release 1.0 is
+therefore signed off only by builds that happen to write that order. The
+cause is in the SDC writer (record *Written views that depend on the run*);
+release 1.0.1 fixes the order where the file is written and is open until its
+clean build passes.
+
 The figures below come from that build. It ran at commit dbfbd55, whose flow,
 constraint, RTL, bench and sign-off inputs equal those of the release commit.
 It repeats the build of record *Clean build of both levels at f46e967, and the
