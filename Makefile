@@ -12,6 +12,7 @@ include tb/bench.mk
 include flow/lane.mk
 include flow/top.mk
 include flow/handoff.mk
+include flow/eco.mk
 include tb/checks.mk
 include scripts/checks.mk
 
