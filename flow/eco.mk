@@ -17,3 +17,40 @@ eco-src:
 	@rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
 	@rm -rf $(ECO_SRC).new
 	@echo "eco-src: $(ECO_SRC) holds the sources with $(notdir $(ECO_PATCHES))"
+
+# The ECO's build folder, beside release 1.0's levels
+ECO_BUILD := $(BUILD)/eco/imlay_frr
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_RUN := SETTINGS=flow/imlay_frr_eco/settings.tcl BUILD=$(BUILD)/eco ECO_SRC=$(ECO_SRC) LANE_VIEWS=$(LANE_VIEWS) \
+  TMPDIR=/tmp flow/scripts/stage.sh $(ECO_BUILD)
+ECO_COMMON := flow/imlay_frr_eco/settings.tcl $(TOP_COMMON)
+ECO_LOAD := $(ECO_COMMON) flow/scripts/load.tcl flow/scripts/checks.tcl
+ECO_START := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/reports/scan_chains.txt
+
+.PHONY: eco-synth eco-logic eco-route eco-final
+
+# The patched RTL synthesized as the flow synthesizes release 1.0, the netlist that equivalence reads
+eco-synth: eco-src $(TOP_LANE_TARGET)
+	@$(ECO_RUN) 1_synth "$(ECO_COMMON) flow/scripts/synth.tcl $$(find $(ECO_SRC)/rtl -name '*.sv' | sort) $(TOP_VIEWS)" \
+	  "1_synth.v" yosys -c flow/scripts/synth.tcl
+
+# The patch as cells on the routed release 1.0 top, placed, clocked, stitched and globally routed
+eco-logic: eco-synth top-final
+	@$(ECO_RUN) eco_1_logic "$(ECO_LOAD) flow/imlay_frr_eco/logic.tcl $(ECO_START) $(ECO_STAMPS)/1_synth" \
+	  "eco_1_logic.odb reports/scan_chains.txt reports/eco_nets.txt" \
+	  env START_ODB=$(TOP_BUILD)/6_final.odb $(TOP_OPENROAD) flow/imlay_frr_eco/logic.tcl
+
+# Detailed routing of the touched nets
+eco-route: eco-logic
+	@$(ECO_RUN) eco_2_route "$(ECO_LOAD) flow/imlay_frr_eco/route.tcl $(ECO_STAMPS)/eco_1_logic" \
+	  "eco_2_route.odb" $(TOP_ROUTE_OPENROAD) flow/imlay_frr_eco/route.tcl
+
+# Fill, extraction and hand-off files, the merged GDS and the picture, as for release 1.0
+eco-final: eco-route
+	@$(ECO_RUN) 6_final "$(ECO_LOAD) flow/imlay_frr/shared_stage.tcl $(TOP_SDC) flow/scripts/figures.tcl flow/scripts/final.tcl \
+	  $(ECO_STAMPS)/eco_2_route" "6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_SS.spef 6_final_TT.spef 6_final_FF.spef" \
+	  env SHARED_STAGE=flow/scripts/final.tcl FINAL_SOURCE=eco_2_route $(TOP_SHARED_MULTI)
+	@$(ECO_RUN) 6_gds "$(ECO_COMMON) flow/imlay_frr/gds.tcl flow/imlay_frr/merge_gds.py flow/scripts/stream.py \
+	  $(LANE_VIEWS)/6_final.gds $(ECO_STAMPS)/6_final" "6_final.gds" $(TOP_OPENROAD) flow/imlay_frr/gds.tcl
+	@$(ECO_RUN) 6_image "$(ECO_LOAD) flow/imlay_frr/shared_stage.tcl flow/scripts/final_image.tcl $(ECO_STAMPS)/6_final" \
+	  "imlay_frr_routed.png" env SHARED_STAGE=flow/scripts/final_image.tcl $(TOP_GUI) flow/imlay_frr/shared_stage.tcl

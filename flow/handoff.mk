@@ -4,7 +4,7 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_KEEP := handoff
 HANDOFF_KEEP_BYTES := 2097152
 # Sign-off keeps its reports under the repository's build link, whatever BUILD names.
-HANDOFF_SIGNOFF := build/signoff/frr_lane build/signoff/imlay_frr
+HANDOFF_SIGNOFF := build/signoff/frr_lane build/signoff/imlay_frr build/signoff/imlay_frr-eco
 
 # List the lane views as copy:source:stage
 HANDOFF_LANE = \
@@ -30,12 +30,22 @@ HANDOFF_TOP = \
   imlay_frr/imlay_frr_func.sdc:$(TOP_BUILD)/6_final.sdc:6_final \
   imlay_frr/imlay_frr_shift.sdc:constraints/imlay_frr/shift.sdc:checkout
 
+# List the drain ECO's top views, beside release 1.0's
+HANDOFF_ECO = \
+  imlay_frr_eco/imlay_frr_eco.gds:$(ECO_BUILD)/6_final.gds:6_gds \
+  imlay_frr_eco/imlay_frr_eco.v:$(ECO_BUILD)/6_final.v:6_final \
+  imlay_frr_eco/imlay_frr_eco_SS.spef:$(ECO_BUILD)/6_final_SS.spef:6_final \
+  imlay_frr_eco/imlay_frr_eco_TT.spef:$(ECO_BUILD)/6_final_TT.spef:6_final \
+  imlay_frr_eco/imlay_frr_eco_FF.spef:$(ECO_BUILD)/6_final_FF.spef:6_final \
+  imlay_frr_eco/imlay_frr_eco_func.sdc:$(ECO_BUILD)/6_final.sdc:6_final \
+  imlay_frr_eco/imlay_frr_eco_shift.sdc:constraints/imlay_frr/shift.sdc:checkout
+
 # Add the budget and clock reports
 HANDOFF_DOCS := \
   doc/budgets.rst:doc/budgets.rst:checkout \
   doc/clock_report.rst:doc/clock_report.rst:checkout
 
-HANDOFF_VIEWS = $(HANDOFF_LANE) $(HANDOFF_TOP) $(HANDOFF_DOCS)
+HANDOFF_VIEWS = $(HANDOFF_LANE) $(HANDOFF_TOP) $(HANDOFF_ECO) $(HANDOFF_DOCS)
 
 # No stage writes the shift mode's constraints, so the constraints file itself is handed over.
 HANDOFF_NOTES := \
