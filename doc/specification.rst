@@ -8,7 +8,9 @@ hash. When that member's egress port is down, it wraps the header in a
 micro-SID repair encapsulation that steers the packet around the failure.
 Four identical lanes, one per ingress pipeline, do the per-header work. The
 top level holds the APB register block, the table-write path, the port
-liveness monitor and the repair counters.
+liveness monitor and the repair counters. Release 1.1 adds an administrative
+drain of egress ports at the top. It is the same design otherwise, built as
+an ECO on the routed top of release 1.0.
 
 The design is built in ASAP7 with a core clock of 1.0625 GHz (0.941 ns), and
 is signed off at SS, 0.63 V, 100 C with 5% OCV. Every port, register and table
@@ -54,6 +56,15 @@ Software writes the tables, reads and clears the counters, and reads the
 liveness vector through the APB registers. Each lane keeps its own copy of
 every table and of the encapsulation's source address and hop limit.
 
+In release 1.1 software can also drain ports. A drained port is treated by
+every lane exactly as a down port, so its headers are repaired and their
+repair events count against it. Without the drain, a planned outage costs
+the packets that every lane sends to the port during the down-debounce time
+of 0.96 to 1.93 us, because the live bit falls only once the link has gone.
+You drain the port first and pull the link once the drain command has
+finished. By then every lane repairs the port's headers, and the last result
+decided without the drain has left the lanes.
+
 Lane pipeline
 -------------
 
@@ -90,7 +101,9 @@ output register, one top register per lane at that lane's north edge, and the
 lane's ``live_vector`` input register. A header sampled on edge n is therefore
 decided with the value that the monitor's output register holds after edge
 n + 3. The path is the same in every lane, so all four lanes fail over on the
-same edge.
+same edge. In release 1.1 the drained ports are cleared from the vector
+between the monitor's output register and the lanes' top registers, so the
+path keeps its three registers (see "Drain mask").
 
 Word formats
 ------------
@@ -155,6 +168,10 @@ Counter holding registers   Core to ``apb_clk``  Qualified by the synchronized
 Core reset flag             Core to ``apb_clk``  Two-flop synchronizer
 Core busy                   Core to ``apb_clk``  Two-flop synchronizer
 ``port_status``             Pins to core         Two-flop synchronizer per line
+Drain valid flag (1.1)      Core to ``apb_clk``  Two-flop synchronizer
+Drain mask (1.1)            Core to ``apb_clk``  Qualified by the synchronized drain
+                                                 valid flag, and unchanged while no
+                                                 drain command is busy
 ==========================  ===================  ======================================
 
 Table-write engine
@@ -202,6 +219,44 @@ ticks. A change that ends before the shortest of its times is filtered.
 After a core reset the vector is loaded once from the synchronized lines and
 debounced from there, so the first headers after the reset see the ports as
 they are.
+
+Drain mask
+~~~~~~~~~~
+
+Release 1.1 keeps a 64-bit drain mask (``drain_mask``) in the command engine,
+in the core domain. The vector sent to the lanes is the monitor's vector with
+the drained ports cleared (``live & ~drain_mask``), formed ahead of each
+lane's boundary register (``frr_lane_boundary.lane_live``). The mask register
+stands at the same depth as the monitor's output register, so the broadcast
+still takes 3 cycles from there and reaches all four lanes on the same edge.
+A header sampled on edge n is decided with the values that both registers
+hold after edge n + 3. The monitor's live bits and its debounce are not
+changed, so a port is treated as down while it is drained or while its live
+bit is 0.
+
+A drain command (opcode 4) loads the whole mask from the staging words
+``TW_DATA0`` (ports 31:0) and ``TW_DATA1`` (ports 63:32) in its dispatch
+cycle, the cycle after the core captures the command, and sets the valid
+flag ``drain_valid``. It finishes and reports as the other commands do, on
+the schedule of a counter clear. The flag crosses to the APB side through a
+two-flop synchronizer (``u_drain_valid_sync``) and reads as
+``STATUS.DRAIN_VALID``. ``DRAIN_LO`` and ``DRAIN_HI`` read the core's mask
+directly and read 0 while the synchronized flag is 0. The mask changes only
+in a drain command, which finishes after the flag has crossed, and in a core
+reset, which clears the flag. A read made while no drain command is busy and
+no core reset is under way therefore returns the whole mask.
+
+A counter read captures the monitor's vector, taken before the mask, so
+``LIVE_LO`` and ``LIVE_HI`` show each port's own link state and the mask is
+read separately.
+
+A core reset clears the mask and ``drain_valid``. The drained ports then
+carry traffic again from the first header after the reset, and
+``DRAIN_VALID`` reads 0 until the next drain command. Software that holds
+ports drained and reads ``DRAIN_VALID`` as 0 must drain them again. This is
+how a core reset too short to show in the core reset bit of ``STATUS`` can
+never undrain a port unseen. An APB reset alone touches neither the mask nor
+the flag.
 
 Repair counters
 ~~~~~~~~~~~~~~~
@@ -353,7 +408,8 @@ valid bits on the fifth edge.
 
 A core reset alone drops the headers in flight, clears every counter's valid
 bit, reloads the liveness vector from the lines, and aborts a command in
-progress. Tables and configuration keep their contents. While the core is in
+progress. In release 1.1 it also clears the drain mask and its valid flag.
+Tables and configuration keep their contents. While the core is in
 reset, the lane inputs are ignored and commands get ``apb_slverr``.
 
 The core holds a reset flag, set by the reset, which crosses to the APB side.
@@ -368,7 +424,7 @@ APB reset alone
 The APB reset runs ``apb_rst_n``, the synchronizer and two ``apb_clk`` flops
 to the APB registers. ``apb_ready`` is low while the APB domain is in reset,
 so no transfer completes. The registers return to their reset values.
-Traffic, tables, configuration and counts are not touched.
+Traffic, tables, configuration, counts and the drain mask are not touched.
 
 A command that has started is finished by the core. A table write is made in
 every selected lane, because the lanes already hold it, and the engine then
@@ -619,13 +675,47 @@ synthesis settings alone move the cell count by half. Sign-off's size check
 judges the design against the ceiling, and the measured counts are
 given against the planned cells above.
 
+Release 1.1 build
+-----------------
+
+Release 1.1 is built as an ECO on the routed top of release 1.0, whose layout
+is signed off and frozen. The partitions, the floorplan, the power grid and
+the clock tree are used as they are. The RTL change is a patch applied to a
+copy of the 1.0 sources (``make eco-src``), so ``make`` still rebuilds the 1.0
+layout. The patch adds 69 registers: the mask, its valid flag and bit 2 of
+the captured opcode in the core domain, and bit 2 of the staged opcode and
+the valid flag's synchronizer in the APB domain.
+
+The ECO stage places the new cells in filler and decap sites of the routed
+1.0 top, routes them and fills the free sites again. No other cell of 1.0 is
+moved or removed. Every new register is a scan flop. The mask's load enable
+is a multiplexer in front of each register rather than a clock gate, so no
+gate is added to the frozen tree. The registers are spread over several
+existing leaves of the top-register tap, whose arrival lies within that of
+the top's own registers, and none goes on a counter RAM's early tap or a
+lane's H-tree leaf. The tree therefore keeps its insertion delay and skew.
+The APB-domain registers hang on the ``apb_clk`` tree in the same way. The
+new flops are stitched by location into the top's chains of their
+own clock domain, so the 37 chains and the scan ports stay as in release 1.0.
+
+Release 1.1 is signed off under its own configuration ``imlay_frr-eco``. It
+has the limits of release 1.0, its own design file listing the patched RTL
+and bench, both modes, every crossing including the mask's, the lane views
+and the scan and allow entries, a ``[frozen]`` table against the routed 1.0
+top, and its own goals. Its views are written to ``handoff/imlay_frr_eco/``
+and its generated documents carry the design's name, so one ``make signoff``
+builds and checks both tops.
+
 Verification
 ------------
 
 The testbench is self-checking at the top level. It is written from this
 specification and *Imlay-FRR interface* by an author other than the RTL's, and
 it checks every result, count and register read against the project's Python
-reference model. It has at most 12 runs, under 40 s together. One run is a
+reference model. Release 1.0's bench has at most 12 runs, under 40 s
+together. Release 1.1's bench has at most 24 runs, under 40 s together,
+because every outcome of the drain in *Imlay-FRR interface* needs a run of
+its own, which adds 8 to 12 runs to those of release 1.0. One run is a
 sustained workload that measures the throughput of all four lanes and gives
 the switching activity for the power analysis. The longest run,
 ``long_counts``, sends 2^20 repaired headers to one port of every lane, so
