@@ -692,17 +692,17 @@ moved or removed. Every new register is a scan flop. The mask's load enable
 is a multiplexer in front of each register rather than a clock gate, so no
 gate is added to the frozen tree. The registers are spread over several
 existing leaves of the top-register tap, whose arrival lies within that of
-the top's own registers, and none goes on a counter RAM's early tap or a
+the top's registers, and none goes on a counter RAM's early tap or a
 lane's H-tree leaf. The tree therefore keeps its insertion delay and skew.
 The APB-domain registers hang on the ``apb_clk`` tree in the same way. The
-new flops are stitched by location into the top's chains of their
-own clock domain, so the 37 chains and the scan ports stay as in release 1.0.
+new flops are stitched by location into the top's chains of their clock
+domain, so the 37 chains and the scan ports stay as in release 1.0.
 
-Release 1.1 is signed off under its own configuration ``imlay_frr-eco``. It
-has the limits of release 1.0, its own design file listing the patched RTL
-and bench, both modes, every crossing including the mask's, the lane views
-and the scan and allow entries, a ``[frozen]`` table against the routed 1.0
-top, and its own goals. Its views are written to ``handoff/imlay_frr_eco/``
+Release 1.1 is signed off under the configuration ``imlay_frr-eco``. It has
+the limits of release 1.0, a design file listing the patched RTL and bench,
+both modes, every crossing including the mask's, the lane views and the scan
+and allow entries, a ``[frozen]`` table against the routed 1.0 top, and the
+ECO's goals. Its views are written to ``handoff/imlay_frr_eco/``
 and its generated documents carry the design's name, so one ``make signoff``
 builds and checks both tops.
 
