@@ -144,11 +144,14 @@ Address      Name                 Access  Fields
 0x018        ``TW_ADDRESS``       RW      7:0 table address
 0x020-0x03C  ``TW_DATA0-7``       RW      ``TW_DATAi`` holds bits 32i+31:32i of
                                           the 256-bit write data
-0x040        ``COMMAND``          WO      1:0 opcode: 0 none, 1 table write,
-                                          2 counter read, 3 counter clear;
-                                          reads as 0
+0x040        ``COMMAND``          WO      Opcode in bits 1:0 in release 1.0
+                                          and 2:0 in 1.1: 0 none, 1 table
+                                          write, 2 counter read, 3 counter
+                                          clear, 4 drain (1.1), 5 to 7
+                                          reserved (1.1); reads as 0
 0x044        ``STATUS``           RO      0 busy, 1 done, 2 failed,
-                                          3 core reset
+                                          3 core reset, 4 drain valid
+                                          (``DRAIN_VALID``, 1.1)
 0x050        ``CNT_SELECT``       RW      1:0 lane, 13:8 egress port
 0x060        ``CNT_PACKETS_LO``   RO      Packet count, bits 31:0
 0x064        ``CNT_PACKETS_HI``   RO      Packet count, bits 63:32
@@ -156,11 +159,20 @@ Address      Name                 Access  Fields
 0x06C        ``CNT_BYTES_HI``     RO      Byte count, bits 63:32
 0x070        ``LIVE_LO``          RO      Liveness vector, ports 31:0
 0x074        ``LIVE_HI``          RO      Liveness vector, ports 63:32
+0x078        ``DRAIN_LO``         RO      Drain mask, ports 31:0 (1.1)
+0x07C        ``DRAIN_HI``         RO      Drain mask, ports 63:32 (1.1)
 ===========  ===================  ======  ========================================
 
 All RW registers reset to 0 with ``apb_rst_n``, and so do the read-back
 registers at 0x060 to 0x074 and the ``done`` and ``failed`` bits. The
 read-back registers change only on a counter read and on an APB reset.
+``DRAIN_VALID``, ``DRAIN_LO`` and ``DRAIN_HI`` (words 0x1E and 0x1F) follow
+the core and are not reset by ``apb_rst_n``.
+
+The ``ID`` word is the same in both releases. Release 1.0 ignores bit 2 of
+``COMMAND``, so a drain command has no effect there and opcodes 5 to 7 act
+as 1 to 3, and it has no register at 0x078 or 0x07C. You can therefore tell
+release 1.1 by a read of ``DRAIN_LO`` that completes without ``apb_slverr``.
 
 Commands
 ~~~~~~~~
@@ -184,14 +196,81 @@ Counter read  Captures the packet and byte counts of the lane and port in
               the low and high halves of a count always belong together.
 Counter       Sets every packet and byte count of each lane in ``TW_LANES``
 clear         to zero.
+Drain         Loads the whole drain mask, ports 31:0 from ``TW_DATA0`` and
+              ports 63:32 from ``TW_DATA1``, and sets ``DRAIN_VALID``. The
+              command finishes on the same schedule as a counter clear.
+              ``TW_LANES`` and ``CNT_SELECT`` are not used.
 ============  ==================================================================
+
+Drain
+~~~~~
+
+The drain exists in release 1.1 only. A port whose mask bit is 1 is drained,
+and the lanes treat it as a down port: its headers are repaired, and their
+repair events count against it. The monitor's live bits are not changed, so
+a port is treated as down while it is drained or while its live bit is 0. A drain replaces the whole mask, so you undrain a port by draining
+again with its bit at 0.
+
+To drain ports:
+
+1. Read ``STATUS`` until busy and core reset both read 0.
+2. Write the whole mask to ``TW_DATA0`` and ``TW_DATA1``, with a 1 for each
+   port to be drained. These are the staging words of table writes too, so
+   write both before each drain command.
+3. Write 4 to ``COMMAND``.
+4. Read ``STATUS`` until busy reads 0, then read ``DRAIN_LO`` and
+   ``DRAIN_HI``. The mask is in place when ``DRAIN_VALID`` reads 1 and the
+   two words equal the mask you wrote. Otherwise start again at step 1.
+   Done and failed alone do not settle it, because a reset can clear the
+   mask after a drain reported done, or the staging words before it (see
+   "Resets").
+5. Take the port out of service. All lanes already repair its headers, and
+   the last result decided with the old mask has left the lanes.
+
+While any port is drained, check ``DRAIN_VALID`` whenever you read
+``STATUS``. It reads 0 once a core reset has cleared the mask, and stays 0
+until the next drain command, even after a core reset too short to show in
+the core reset bit. The drained ports then carry traffic again, and you must
+drain them again from step 1.
+
+Edges of ``clk`` are counted from edge c, on which the core captures the
+drain command. That is the third edge of ``clk`` after the request rises on
+the ``apb_clk`` edge that completes the write to ``COMMAND``, or the fourth
+when the request's synchronizer resolves late. The cycle from edge c to
+edge c + 1 is the dispatch cycle.
+
+=======  ==================================================================
+Edge     Event
+=======  ==================================================================
+c        The core captures the opcode and ``TW_DATA0`` and ``TW_DATA1``.
+c + 1    The mask and the valid flag are loaded.
+c + 2    Each lane's top register loads the vector with the drained ports
+         cleared. The acknowledge rises.
+c + 3    Each lane's ``live_vector`` register loads it.
+c + 4    Stage 6 of the header that each lane sampled on edge c - 2 finds
+         its port drained.
+c + 8    That header's result leaves the output register repaired, with its
+         repair event, in all four lanes.
+=======  ==================================================================
+
+A header sampled on edge n is decided with the mask and the live bits as
+they stand after edge n + 3. Headers sampled on edge c - 2 or later
+therefore see the new mask in all four lanes, and headers sampled on edge
+c - 3 or earlier the old one. Undraining a port takes effect on the same edges. The handshake
+after the acknowledge takes several ``apb_clk`` cycles, so ``STATUS`` shows
+the command done only after the last result decided with the old mask has
+left the lanes (on edge c + 7).
+
+``DRAIN_LO`` and ``DRAIN_HI`` read the core's mask directly, without a
+capture, and read 0 while ``DRAIN_VALID`` reads 0. A read while no drain
+command is busy and no core reset is under way returns the whole mask.
 
 Access rules
 ~~~~~~~~~~~~
 
-===================================================  ===========================
+===================================================  ===============================
 Access                                               Outcome
-===================================================  ===========================
+===================================================  ===============================
 Read or write of an address not in the table         ``apb_slverr``; reads 0;
                                                      nothing changes
 Write to an RO register                              ``apb_slverr``; nothing
@@ -202,10 +281,21 @@ Write of a nonzero opcode while the core reset bit   ``apb_slverr``; no command
 of ``STATUS`` is 1                                   starts
 Write of opcode 0                                    No effect; ``done`` and
                                                      ``failed`` stay as they are
+Write of opcode 5, 6 or 7 (1.1)                      ``apb_slverr``; no command
+                                                     starts; ``done`` and
+                                                     ``failed`` stay as they are
 Read of any register while busy                      Allowed; the read-back
                                                      registers hold the last
                                                      capture
-===================================================  ===========================
+Read of ``DRAIN_LO`` or ``DRAIN_HI`` while a drain   Any mix of the old and the
+command is busy                                      new mask, each bit from one
+                                                     of them
+Read of ``DRAIN_LO`` or ``DRAIN_HI`` that meets a    Any subset of the old mask's
+core reset                                           set bits. A ``STATUS`` read
+                                                     that starts one ``apb_clk``
+                                                     cycle or more after it ends
+                                                     shows ``DRAIN_VALID`` as 0.
+===================================================  ===============================
 
 Tables
 ------
@@ -307,9 +397,10 @@ Slot                              Result
 ================================  ===============================================
 Valid, egress port up             Header unchanged at byte 0, 40 bytes, the
                                   slot's port and next hop
-Valid, egress port down           Repaired: encapsulation and header, the repair
-                                  list's backup port and next hop, and one repair
-                                  event against the slot's (failed) port
+Valid, egress port down or        Repaired: encapsulation and header, the repair
+drained                           list's backup port and next hop, and one repair
+                                  event against the slot's (failed or drained)
+                                  port
 Not valid                         ``out_drop`` set, header unchanged at byte 0,
                                   40 bytes, the slot's port and next hop, no
                                   repair
@@ -347,7 +438,8 @@ Repair events and counters
 
 Each repaired result adds one to the packet count and ``in_length`` + 40
 (without the segment routing header) or ``in_length`` + 64 (with it) to the
-byte count of its lane and failed port. Counts are 64 bits and wrap.
+byte count of its lane and failed port, or drained port. Counts are 64 bits
+and wrap.
 
 Liveness monitor
 ~~~~~~~~~~~~~~~~
@@ -369,7 +461,8 @@ and its first tick acts 1,024 edges later.
 The live bits are the monitor's output register and reach every lane's decision through two
 more registers, 3 cycles in all. A header sampled by a lane on edge n is
 decided with the monitor output register's value after edge n + 3, in every
-lane alike.
+lane alike. The drain mask is cleared from the vector on the same path
+(see "Drain").
 
 Outcomes where requests meet
 ----------------------------
@@ -401,6 +494,25 @@ Counter clear against events            Events that left the lane before the
                                         discarded, each whole.
 Two commands                            Not possible: a command written while
                                         busy gets ``apb_slverr``.
+Drain against a port going down or      The lanes see the union: a port is
+coming up                               treated as down while it is drained or
+                                        its live bit is 0. A drained port that
+                                        goes down and up again stays repaired,
+                                        and an undrained port whose live bit
+                                        is 0 stays repaired until the bit
+                                        rises. A mask bit and a live bit that
+                                        change on the same edge take effect for
+                                        the same header.
+Drain against a counter read, counter   Commands run one at a time through the
+clear or table write                    command engine. A counter read's
+                                        ``LIVE_LO`` and ``LIVE_HI`` show the
+                                        monitor's vector, taken before the
+                                        drain, so a drained port that is up
+                                        reads 1 there. Its counts include its
+                                        drained headers.
+Drain and table write staging           Both take ``TW_DATA0`` and ``TW_DATA1``
+                                        as they stand when the command is
+                                        written.
 ======================================  =========================================
 
 Resets
@@ -442,6 +554,75 @@ A command in progress at an APB reset     The core finishes it, without
                                           get ``apb_slverr``.
 ========================================  =======================================
 
+The drain (release 1.1) meets the resets as follows.
+
+========================================  =======================================
+Event                                     Outcome
+========================================  =======================================
+Core reset alone, with ports drained or   The mask and the valid flag are
+just after a drain command                cleared on the third ``clk`` edge
+                                          after ``rst_n`` falls. The drained
+                                          ports carry traffic again from the
+                                          first accepted header, where their
+                                          live bits are 1. ``DRAIN_VALID``
+                                          reads 0 from about two ``apb_clk``
+                                          cycles later until the next drain
+                                          command, also after a core reset too
+                                          short to show in ``STATUS``. A drain
+                                          that had finished still shows done.
+                                          You must drain again.
+A drain command in progress at a core     Aborted with failed, or done if the
+reset                                     core had finished it before the
+                                          reset. Either way the mask and
+                                          ``DRAIN_VALID`` are cleared, and you
+                                          drain again once the core reset bit
+                                          reads 0.
+Drain command in the first APB cycle      ``apb_slverr`` and no effect while
+after ``rst_n`` rises                     the core reset bit reads 1, which it
+                                          does after a core reset longer than
+                                          about two ``apb_clk`` cycles. After a
+                                          shorter one the command can be
+                                          accepted. It then runs, and it can
+                                          still be reported failed when the
+                                          reset shows in ``STATUS`` only after
+                                          the write. ``DRAIN_VALID`` and the
+                                          mask words show whether the mask is
+                                          loaded.
+Read in the first APB cycle after         ``DRAIN_VALID`` reads 0, and
+``rst_n`` rises                           ``DRAIN_LO`` and ``DRAIN_HI`` read 0,
+                                          after a core reset longer than about
+                                          two ``apb_clk`` cycles. After a
+                                          shorter one a read of the mask can
+                                          meet its clear (see "Access rules").
+APB reset alone, with ports drained or    The mask and the valid flag are not
+just after a drain command                touched. ``DRAIN_VALID``,
+                                          ``DRAIN_LO`` and ``DRAIN_HI`` read the
+                                          core's values from the first access
+                                          after the reset, because the flag's
+                                          synchronizer has no reset. Done reads
+                                          0.
+A drain command in progress at an APB     The core finishes it, and the mask is
+reset                                     loaded. Busy reads 1 until the core
+                                          is idle, and done reads 0 after the
+                                          reset, so you confirm the drain by
+                                          the mask words.
+APB reset after the staging writes and    ``TW_DATA0`` and ``TW_DATA1`` are
+before the drain command completes        reset to 0. A drain command that
+                                          completes after the reset loads an
+                                          empty mask, which undrains all
+                                          ports, and reports done with
+                                          ``DRAIN_VALID`` at 1. A command write
+                                          that completes on the edge at which
+                                          the APB registers enter reset is
+                                          dropped without ``apb_slverr``.
+Drain command in the first APB cycle      It waits until ``apb_ready`` is high.
+after ``apb_rst_n`` rises                 It gets ``apb_slverr`` while busy
+                                          reads 1, and otherwise runs with the
+                                          staging words as they stand, which is
+                                          0 unless you wrote them after the
+                                          reset.
+========================================  =======================================
+
 Lane partition ports
 --------------------
 
@@ -458,7 +639,9 @@ Port                  Dir     Width   Description
 ``in_header``         in      320
 ``in_group``          in      8
 ``in_length``         in      16
-``live_vector``       in      64      Liveness vector from the top
+``live_vector``       in      64      Liveness vector from the top,
+                                      with the drained ports cleared in
+                                      release 1.1
 ``tw_valid``          in      1       One-cycle table-write request
 ``tw_target``         in      2       As ``TW_TARGET``
 ``tw_address``        in      8
