@@ -6,8 +6,12 @@ began, by reading alone. Concrete cases were worked through normal operation,
 limits, errors and mode changes, and through the area, pin, timing, clock,
 hold and IR budgets. Only faults that could be shown with a failing case were
 kept. Findings R1 to R11 came from that review and R12 to R17 from a second
-reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
-*Imlay-FRR interface*.
+reading of the fixed plan. The drain of release 1.1 was reviewed in the same
+way, against the released documents, RTL, constraints and reports, before
+its design work began (D1 to D5). D6 to D10 came from a reading of its RTL
+change and of the command handshake that the change uses. Every fix is part
+of *Imlay-FRR specification* and *Imlay-FRR interface*. The drain's runs have
+not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +213,144 @@ reading of the fixed plan. Every fix is part of *Imlay-FRR specification* and
      - Bench case reading a count while its low half carries
      - Passes in the bench run ``carry``.
 
+   * - D1
+     - Port 9 is drained. A one-cycle ``rst_n`` pulse clears the mask, the
+       monitor reloads port 9 as up, and every lane sends its headers to port
+       9 again. Nothing in ``STATUS`` shows it, because a reset that short
+       need not reach the core reset bit. The link is then pulled, and the
+       traffic of the down-debounce time is lost.
+     - Serious
+     - ``STATUS.DRAIN_VALID``, cleared by a core reset, set by a drain command
+       and read through a two-flop synchronizer. Software that holds ports
+       drained and reads it as 0 drains them again.
+     - Core-reset-alone runs with port 9 drained, one with a one-cycle
+       ``rst_n`` pulse and one with a long reset, checking ``DRAIN_VALID``,
+       the mask words and the lanes' results before and after the new drain
+     - Not run yet.
+   * - D2
+     - The mask's 64 registers behind a new clock gate on a frozen leaf are
+       clocked about 200 ps after the leaf, near 670 ps at SS, beyond the
+       595 ps insertion limit and the 100 ps skew limit.
+     - Serious
+     - The load enable is a multiplexer in front of each register, and no
+       clock gate is added. The registers are spread over several existing
+       leaves that clock the top's registers, and none goes on a counter
+       RAM's early tap or a lane's H-tree leaf.
+     - The clock report of the ECO'd top at SS and FF
+     - Not run yet.
+   * - D3
+     - The fewest cells are plain flops. The scan-shift check compares the
+       scan cells with the chain lengths, so 64 unscanned registers pass it
+       and the top loses full scan.
+     - Serious
+     - Every new register is a scan flop, stitched by location into a chain
+       of its own clock domain. The scan-shift check fails on any flop in the
+       top's netlist that is not a scan flop.
+     - Scan shift on the ECO'd top, and its failure on a netlist with one
+       plain flop
+     - Not run yet.
+   * - D4
+     - A sign-off configuration for the ECO that holds only the limits, the
+       bumps, ``[frozen]`` and the goals names the design file of release
+       1.0. The ``rtl`` check then fails on the boundary registers, whose
+       input now carries the mask, the drain runs and their mutants never
+       run, the crossings check fails on the unlisted synchronizer, the lanes
+       have no views and ``shift`` is not timed.
+     - Serious
+     - A whole configuration for ``imlay_frr-eco``, with its own design file
+       listing the patched RTL and bench, both modes, every crossing
+       including the mask's, the lane views, and the scan and allow entries.
+     - The ECO's whole sign-off run
+     - Not run yet.
+   * - D5
+     - The ECO'd top's SDC, written over ``handoff/imlay_frr/``, makes the 1.0
+       top's ``rebuilt`` check fail, and one top's generated clock and budget
+       reports overwrite the other's.
+     - Minor
+     - The ECO's views go to ``handoff/imlay_frr_eco/`` with ``rebuilt``
+       entries in its own configuration, and the generated documents are
+       named per design.
+     - Whole runs of the 1.0 top and the ECO'd top in one ``make signoff``
+     - Not run yet.
+   * - D6
+     - Port 9 is drained, and a second drain command moves the drain to port
+       10. A ``DRAIN_LO`` read while that command is busy can sample the mask
+       on the ``clk`` edge at which it changes and return 0x600 or 0x000,
+       neither of which was written. The valid flag is already 1, so it does
+       not qualify the change.
+     - Minor
+     - None in the logic, because the flag cannot mark a change made while
+       it is set. The interface states that such a read returns a mix of the
+       two masks and that the mask is read once busy is 0. The mask is listed
+       as a qualified crossing.
+     - The ECO's crossings check with the mask listed, and bench reads of the
+       mask after each drain command once busy reads 0
+     - Not run yet.
+   * - D7
+     - Opcode 5 has bit 2 set, which loads the mask in the dispatch cycle, and
+       bits 1:0 at 1, which start a table write. Accepted, it would drain the
+       ports set in ``TW_DATA0`` and ``TW_DATA1`` and write the staged word to
+       the lanes in ``TW_LANES`` in one command. Opcode 6 would drain and read
+       a counter, and 7 would drain and clear counts.
+     - Minor
+     - The APB block refuses opcodes 5 to 7 with ``apb_slverr``, and no
+       command starts.
+     - Bench case writing opcodes 5, 6 and 7, expecting ``apb_slverr`` and
+       busy, done, failed, the mask, the tables and the counts unchanged
+     - Not run yet.
+   * - D8
+     - Software stages port 9 in ``TW_DATA0``, and an APB reset comes before
+       the drain command's write completes. The staging words reset to 0, so
+       the command loads an empty mask, which undrains all ports, and
+       reports done with ``DRAIN_VALID`` at 1. Software that checks only
+       these pulls port 9's link with its traffic still on it.
+     - Serious
+     - None in the logic, because the mask is taken from the staging words,
+       which an APB reset clears. The interface's drain sequence compares
+       ``DRAIN_LO`` and ``DRAIN_HI`` with the mask written after each drain
+       command, and drains again on a difference.
+     - APB-reset-alone run with the reset between the staging writes and the
+       drain command, checking the mask words and the lanes' results
+     - Not run yet.
+   * - D9
+     - A core reset shorter than about two ``apb_clk`` cycles ends while a
+       drain command's write is in its setup phase. The core reset bit does
+       not read 1 yet, so the write is accepted. The APB side then sees the
+       core's reset flag and reports the command failed, while the core,
+       already out of reset with its flag cleared, runs it. The mask is
+       loaded and ``DRAIN_VALID`` reads 1 with failed set. The handshake of
+       release 1.0 does the same for all commands.
+     - Minor
+     - None in the logic, because the handshake is that of release 1.0. The
+       interface states that such a command can be reported failed with the
+       mask loaded, and its drain sequence judges a drain by ``DRAIN_VALID``
+       and the mask words. Draining again is harmless, because a drain
+       replaces the whole mask.
+     - Core-reset-alone run with a short reset ending in the setup phase of a
+       drain command's write, checking ``STATUS`` against the mask words
+     - Not run yet.
+   * - D10
+     - Both releases give the same ``ID``. Release 1.0 takes opcode 4 as 0,
+       with no effect and no error, so done keeps the last command's value
+       and bit 4 of ``STATUS`` reads 0. Software that drains a port there and
+       checks only done pulls the link of an undrained port.
+     - Minor
+     - None in the RTL, which keeps the ``ID`` of release 1.0. The interface
+       states that release 1.1 is told by a read of ``DRAIN_LO`` that
+       completes without ``apb_slverr``.
+     - Register map case of release 1.1's bench, reading ``DRAIN_LO`` and
+       ``DRAIN_HI`` without ``apb_slverr`` and refusing writes to them
+     - Not run yet.
+
 Two points were noted without being faults. The multiplier stage was estimated
 at about 840 ps of the 941 ps period in LVT, which is tight once scan flops and
 routing are in, so the stage timing is checked at the first placement. The
 partition's 0.8% share of the IR limit is generous against a block drop near
 0.2%.
+
+For the drain, two points were carried into the plan without being faults.
+The ECO removes filler and decap before it places the new cells and fills
+the free sites again. The top's worst VDD drop is 1.176% against its 1.2%
+share, at a tap buffer of ``u_counters3``'s byte RAM (*Imlay-FRR integration
+notes*, section "Power"). That point is in the west arm, which also holds the
+command engine, so the ECO's IR run is read there first.
