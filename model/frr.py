@@ -194,6 +194,17 @@ def empty_cycle(tables, last, header, length):
 TABLE_WRITE = 1
 COUNTER_READ = 2
 COUNTER_CLEAR = 3
+DRAIN = 4
+
+
+def opcode_refused(data):
+    """A COMMAND write of opcode 5, 6 or 7 gets an error and starts nothing"""
+    return (data & 7) > DRAIN
+
+
+def lane_vector(live_vector, drain_mask):
+    """The vector every lane decides with: a drained port is down"""
+    return live_vector & ~drain_mask & MASK64
 
 
 def table_write_command(lanes, lane_mask, target, address, data):
@@ -214,6 +225,31 @@ def waits_for_lanes(opcode, lane_mask):
     if opcode == TABLE_WRITE:
         return lane_mask & 0xF != 0
     return opcode == COUNTER_READ
+
+
+class DrainMask:
+    """The core's drain mask and its valid flag.
+
+    A drain command loads the mask from the staging words DATA0 (bits 31:0)
+    and DATA1 (bits 63:32). A core reset clears both; an APB reset leaves them.
+    """
+
+    def __init__(self):
+        self.mask = 0
+        self.valid = 0
+
+    def command(self, data0, data1):
+        self.mask = ((data1 & 0xFFFFFFFF) << 32) | (data0 & 0xFFFFFFFF)
+        self.valid = 1
+
+    def core_reset(self):
+        self.mask = 0
+        self.valid = 0
+
+    def read(self):
+        """DRAIN_LO and DRAIN_HI, which read 0 until a drain has set the flag"""
+        mask = self.mask if self.valid else 0
+        return mask & 0xFFFFFFFF, mask >> 32
 
 
 class RepairCounters:

@@ -206,6 +206,45 @@ def test_commands():
     check("table write waits for its lanes", frr.waits_for_lanes(frr.TABLE_WRITE, 0b1000), True)
 
 
+def test_drain():
+    tables = frr.LaneTables()
+    tables.write(frr.CONFIG, 0, (0x40 << 128) | 0x20010DB8000000000000000000000001)
+    tables.write(frr.GROUP, 3, (1 << 10) | 8)
+    tables.write(frr.MEMBER, 2, (1 << 31) | (5 << 24) | (3 << 16) | 0x1111)
+    tables.write(frr.REPAIR, 3, (0xFC000000 << 224) | (0xA001 << 208) | (1 << 28) | (9 << 16) | 0x0909)
+    decision = frr.Decision(tables, make_header(11), 3, 700)
+    all_up = frr.MASK64
+    port5 = 1 << 5
+
+    # A drained port is down in every lane's vector, whatever its link
+    check("drained port cleared", frr.lane_vector(all_up, port5), all_up & ~port5)
+    check("high ports drained", frr.lane_vector(all_up, 0xFFFF << 48), all_up >> 16)
+    result = decision.result(frr.lane_vector(all_up, port5))
+    check("drained port repaired", (result.port, result.next_hop, result.repaired, result.event), (9, 0x0909, 1, (5, 740)))
+    result = decision.result(frr.lane_vector(all_up & ~port5, port5))
+    check("drained and down", (result.port, result.repaired, result.event), (9, 1, (5, 740)))
+    result = decision.result(frr.lane_vector(all_up & ~port5, 0))
+    check("down after undrain", (result.port, result.repaired), (9, 1))
+    result = decision.result(frr.lane_vector(all_up, port5 << 1))
+    check("own member after undrain", (result.port, result.next_hop, result.repaired, result.event), (5, 0x1111, 0, None))
+
+    # The mask reads back only while its flag is set
+    drain = frr.DrainMask()
+    check("no drain reads 0", drain.read(), (0, 0))
+    drain.command(0x8000_0021, 0xC000_0001)
+    check("mask from DATA0 and DATA1", (drain.mask, drain.valid), (0xC000_0001_8000_0021, 1))
+    check("mask read back", drain.read(), (0x8000_0021, 0xC000_0001))
+    drain.core_reset()
+    check("core reset clears the mask", (drain.read(), drain.valid), ((0, 0), 0))
+    drain.command(0, 0)
+    check("empty drain sets the flag", (drain.read(), drain.valid), ((0, 0), 1))
+
+    # Opcodes 5 to 7 are refused, from the low three bits only
+    check("reserved opcodes", [frr.opcode_refused(opcode) for opcode in range(8)], [False] * 5 + [True] * 3)
+    check("opcode from bits 2:0", (frr.opcode_refused(0xFFFF_FFF4), frr.opcode_refused(0x8000_000D)), (False, True))
+    check("drain waits for no lane", frr.waits_for_lanes(frr.DRAIN, 0xF), False)
+
+
 def run_monitor(changes, edges, reset_until=3):
     """Returns the edges at which the live vector changed, with its new value."""
     monitor = frr.LivenessMonitor()
@@ -263,6 +302,7 @@ def main():
     test_empty_cycle()
     test_counters()
     test_commands()
+    test_drain()
     test_monitor()
 
     if failures:

@@ -59,6 +59,12 @@ H_EMPTY = 50
 S_EMPTY = 51
 SECTIONS = 52
 
+# Sections of the drain files (drain_*.hex), shared with the release 1.1 bench
+D_SEQUENCE = 0           # twelve sections: phase 4 * k + lane, phases as in DRAIN_MASKS
+D_COUNTS = 12            # three sections: row 3 * lane + index into DRAIN_PORTS, after each phase
+D_MASKS = 15             # the drain mask of each phase
+DRAIN_SECTIONS = 16
+
 # A sequence row with this bit set is an empty cycle that carries the inputs of the row below it
 EMPTY_FLAG = 0x8000
 
@@ -922,6 +928,63 @@ def counter_sweep(builder, base):
             builder.counts.append(counters.read(lane, port))
 
 
+# Drain phases: port P down, then ports drained, undrained, and drained while down
+PORT_FILL = 20
+DRAIN_PORTS = [PORT_P, PORT_Q, PORT_FILL]
+DRAIN_MASKS = [(1 << PORT_Q) | (1 << PORT_FILL) | (1 << 31) | (1 << 32) | (1 << 63),
+               0,
+               (1 << PORT_P) | (1 << PORT_Q) | (1 << 40)]
+DRAIN_HEADERS = 96
+
+
+def drain_vectors(builder, base, folder):
+    """Counter headers in every lane with ports drained, and the model's counts.
+
+    These go to files of their own, so the release 1.0 files stay as they are.
+    """
+    rng = random.Random(SEED + 5)
+    cnt = builder.sections[H_CNT][2]
+    rows = list(range(cnt, cnt + 13))
+    idle = 0xFFFF
+    status = frr.MASK64 & ~(1 << PORT_P)
+    sections = [None] * DRAIN_SECTIONS
+    sequence = []
+    counts = []
+    counters = frr.RepairCounters()
+
+    # Random counter headers, a bubble at least every 32 cycles
+    for phase, mask in enumerate(DRAIN_MASKS):
+        vector = frr.lane_vector(status, mask)
+        for lane in range(frr.LANES):
+            start = len(sequence)
+            since_idle = 0
+            for _ in range(DRAIN_HEADERS):
+                row = rng.choice(rows)
+                sequence.append(row)
+                since_idle += 1
+                header, group, length = builder.headers[row]
+                result = frr.process(base, header, group, length, vector)
+                if result.event:
+                    counters.event(lane, *result.event)
+                if since_idle == 32 or rng.randrange(6) == 0:
+                    sequence.append(idle)
+                    since_idle = 0
+            sequence += [idle] * 16
+            sections[D_SEQUENCE + 4 * phase + lane] = (D_SEQUENCE + 4 * phase + lane, 0, start, len(sequence) - start)
+        sections[D_COUNTS + phase] = (D_COUNTS + phase, 0, len(counts), frr.LANES * len(DRAIN_PORTS))
+        for lane in range(frr.LANES):
+            counts += [counters.read(lane, port) for port in DRAIN_PORTS]
+        packets = [counters.read(lane, port)[0] for lane in range(frr.LANES) for port in DRAIN_PORTS]
+        print(f"vectors: drain phase {phase}, mask {mask:016x}: packets {packets}")
+    sections[D_MASKS] = (D_MASKS, 0, 0, len(DRAIN_MASKS))
+
+    builder.emit(folder, "drain_sections.hex",
+                 [f"{(number << 40) | (tag << 32) | (start << 16) | count:012x}" for number, tag, start, count in sections])
+    builder.emit(folder, "drain_sequence.hex", [f"{row:04x}" for row in sequence])
+    builder.emit(folder, "drain_counts.hex", [f"{(packets << 64) | nbytes:032x}" for packets, nbytes in counts])
+    builder.emit(folder, "drain_masks.hex", [f"{mask:016x}" for mask in DRAIN_MASKS])
+
+
 def live_tick(k):
     return frr.TICK_CYCLES - LIVE_PHASE + frr.TICK_CYCLES * k
 
@@ -1077,6 +1140,7 @@ def main():
         print(f"vectors: sections never filled: {missing}")
         return 1
     builder.write_files(arguments.out)
+    drain_vectors(builder, tables, arguments.out)
     return 0
 
 
