@@ -17,3 +17,15 @@ eco-src:
 	@rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
 	@rm -rf $(ECO_SRC).new
 	@echo "eco-src: $(ECO_SRC) holds the sources with $(notdir $(ECO_PATCHES))"
+
+# Bench of the patched copy, built and run by tb/bench.mk's recipe
+ECO_BENCH := BENCH_DIR=$(BUILD)/eco/bench BENCH_DESIGN=designs/imlay_frr_eco.json \
+  BENCH_SOURCES="$(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))"
+
+.PHONY: eco-bench eco-test
+
+eco-bench: eco-src
+	@$(MAKE) --no-print-directory bench $(ECO_BENCH)
+
+eco-test: eco-src
+	@$(MAKE) --no-print-directory test $(ECO_BENCH)
