@@ -6,12 +6,11 @@ began, by reading alone. Concrete cases were worked through normal operation,
 limits, errors and mode changes, and through the area, pin, timing, clock,
 hold and IR budgets. Only faults that could be shown with a failing case were
 kept. Findings R1 to R11 came from that review and R12 to R17 from a second
-reading of the fixed plan. The drain of release 1.1 was reviewed in the same
-way, against the released documents, RTL, constraints and reports, before
-its design work began (D1 to D5). D6 to D10 came from a reading of its RTL
-change and of the command handshake that the change uses. Every fix is part
-of *Imlay-FRR specification* and *Imlay-FRR interface*. The drain's runs have
-not been made yet.
+reading of the fixed plan. D1 to D5 are the findings of the review of the
+drain of release 1.1, made before its design work. D6 to D10 came from a
+reading of its RTL change and from a simulation of the command handshake
+that the change uses. Every fix is part of *Imlay-FRR specification* and
+*Imlay-FRR interface*.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +225,8 @@ not been made yet.
      - Core-reset-alone runs with port 9 drained, one with a one-cycle
        ``rst_n`` pulse and one with a long reset, checking ``DRAIN_VALID``,
        the mask words and the lanes' results before and after the new drain
-     - Not run yet.
+     - Passes in the bench run ``core_reset_write,drain_core_reset`` (a
+       one-cycle and a 40-cycle core reset with ports drained).
    * - D2
      - The mask's 64 registers behind a new clock gate on a frozen leaf are
        clocked about 200 ps after the leaf, near 670 ps at SS, beyond the
@@ -237,7 +237,7 @@ not been made yet.
        leaves that clock the top's registers, and none goes on a counter
        RAM's early tap or a lane's H-tree leaf.
      - The clock report of the ECO'd top at SS and FF
-     - Not run yet.
+     - Open until the ECO'd top's clock report is run.
    * - D3
      - The fewest cells are plain flops. The scan-shift check compares the
        scan cells with the chain lengths, so 64 unscanned registers pass it
@@ -248,7 +248,7 @@ not been made yet.
        top's netlist that is not a scan flop.
      - Scan shift on the ECO'd top, and its failure on a netlist with one
        plain flop
-     - Not run yet.
+     - Open until scan shift runs on the ECO'd top.
    * - D4
      - A sign-off configuration for the ECO that holds only the limits, the
        bumps, ``[frozen]`` and the goals names the design file of release
@@ -261,7 +261,7 @@ not been made yet.
        listing the patched RTL and bench, both modes, every crossing
        including the mask's, the lane views, and the scan and allow entries.
      - The ECO's whole sign-off run
-     - Not run yet.
+     - Open until the ECO's whole sign-off run.
    * - D5
      - The ECO'd top's SDC, written over ``handoff/imlay_frr/``, makes the 1.0
        top's ``rebuilt`` check fail, and one top's generated clock and budget
@@ -271,7 +271,7 @@ not been made yet.
        entries in its own configuration, and the generated documents are
        named per design.
      - Whole runs of the 1.0 top and the ECO'd top in one ``make signoff``
-     - Not run yet.
+     - Open until both tops' whole runs in one ``make signoff``.
    * - D6
      - Port 9 is drained, and a second drain command moves the drain to port
        10. A ``DRAIN_LO`` read while that command is busy can sample the mask
@@ -285,7 +285,8 @@ not been made yet.
        as a qualified crossing.
      - The ECO's crossings check with the mask listed, and bench reads of the
        mask after each drain command once busy reads 0
-     - Not run yet.
+     - The bench part passes in ``registers,drain_registers``. The
+       crossings check waits for the ECO's whole run.
    * - D7
      - Opcode 5 has bit 2 set, which loads the mask in the dispatch cycle, and
        bits 1:0 at 1, which start a table write. Accepted, it would drain the
@@ -297,7 +298,8 @@ not been made yet.
        command starts.
      - Bench case writing opcodes 5, 6 and 7, expecting ``apb_slverr`` and
        busy, done, failed, the mask, the tables and the counts unchanged
-     - Not run yet.
+     - Passes in the bench run ``registers,drain_registers`` (opcodes 5,
+       6 and 7, also with bits 31:3 set).
    * - D8
      - Software stages port 9 in ``TW_DATA0``, and an APB reset comes before
        the drain command's write completes. The staging words reset to 0, so
@@ -311,7 +313,9 @@ not been made yet.
        command, and drains again on a difference.
      - APB-reset-alone run with the reset between the staging writes and the
        drain command, checking the mask words and the lanes' results
-     - Not run yet.
+     - Passes in the bench run ``apb_reset_write,drain_apb_reset``, whose
+       reset two cycles before the command's write leaves an empty mask
+       with ``DRAIN_VALID`` at 1.
    * - D9
      - A core reset shorter than about two ``apb_clk`` cycles ends while a
        drain command's write is in its setup phase. The core reset bit does
@@ -328,7 +332,8 @@ not been made yet.
        replaces the whole mask.
      - Core-reset-alone run with a short reset ending in the setup phase of a
        drain command's write, checking ``STATUS`` against the mask words
-     - Not run yet.
+     - Open. No bench run ends a short core reset in the setup phase of a
+       drain command's write.
    * - D10
      - Both releases give the same ``ID``. Release 1.0 takes opcode 4 as 0,
        with no effect and no error, so done keeps the last command's value
@@ -340,7 +345,7 @@ not been made yet.
        completes without ``apb_slverr``.
      - Register map case of release 1.1's bench, reading ``DRAIN_LO`` and
        ``DRAIN_HI`` without ``apb_slverr`` and refusing writes to them
-     - Not run yet.
+     - Passes in the bench run ``registers,drain_registers``.
 
 Two points were noted without being faults. The multiplier stage was estimated
 at about 840 ps of the 941 ps period in LVT, which is tight once scan flops and
