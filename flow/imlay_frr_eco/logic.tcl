@@ -632,6 +632,9 @@ set masters {}
 foreach inst $added {
   dict incr masters [[$inst getMaster] getName]
 }
+set file [open [file join $reports eco_instances.txt] w]
+puts $file [join [lsort [lmap inst $added {$inst getName}]] "\n"]
+close $file
 set file [open [file join $reports eco_cells.txt] w]
 puts $file "cells added: [llength $added]"
 puts $file "registers added: [expr {[llength $new_flops] / 2}]"
