@@ -25,6 +25,23 @@ differ only in their date line, and KLayout's layout comparison finds the GDS
 files identical. Its figures are therefore those of that record. The build is
 described in record *Release 1.0 build from an empty folder*.
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 changes one flow script. ``flow/scripts/final.tcl`` writes the
+derates of each level's func SDC in a fixed order, because OpenSTA writes the
+derates of library cells in the order of their addresses in memory. A clean
+build of release 1.0 on another host had written the lane's memory derates in
+the other order, so its committed view ``handoff/frr_lane/frr_lane_func.sdc``
+no longer matched and the lane's ``rebuilt`` check failed. The cause, the fix
+and the clean build that shows it are in record *Written views that depend on
+the run*.
+
+The release commits the lane's func SDC in the new order. Nothing else that
+the flow writes changed: the netlists, the lane's LEF and Liberty and the
+top's SDC are the same bytes as release 1.0's, and the SPEF files differ only
+in their date line, so every figure of release 1.0 stands.
+
 What the release holds
 ----------------------
 

@@ -16,27 +16,22 @@ top logic with its counter RAMs in the west arm.
 
 ## Status
 
-Release 1.0 is commit 0320543 (notes in doc/release-1.0.rst). On a fresh
-checkout with an empty build folder, `make signoff` built both levels, the
-lane first, and gave SIGNOFF PASS in both whole runs (lane 31 checks, top 32)
-with every own check passing; at the release commit `signoff run --release`
-passed on both levels and `make handoff` wrote handoff/manifest.tsv
-(record *Release 1.0 build from an empty folder*). signoff/pending lists no
-item.
+Release 1.0.1 is the current release (notes in doc/release-1.0.rst, section
+*Release 1.0.1*). It is release 1.0 with one change: the final stage writes
+the derates of the func SDC in a fixed order. Release 1.0 (commit 0320543)
+had passed `make signoff` from an empty build folder, but a later clean
+build of the same inputs on another host wrote the lane's two memory derates
+in the other order, so the lane's `rebuilt` check failed on
+handoff/frr_lane/frr_lane_func.sdc and the top's `levels` check with it
+(record *Written views that depend on the run*). Release 1.0 was therefore
+signed off only by builds that happened to write the committed order.
 
-That pass does not hold for every build. A later `make signoff` from a fresh
-clone of bfe3caf, with an empty build folder on another host, built both
-levels with every figure below unchanged and every own check passing, but
-the lane's whole run failed `rebuilt` (30 passed): the lane's written SDC
-(handoff/frr_lane/frr_lane_func.sdc) held the memories' derates in the other
-order, so the committed view differed from the build's. With the lane not
-signed off, the top's `levels` check failed too (31 passed). Release 1.0 is
-therefore signed off only by builds that happen to write that order. The
-cause is in the SDC writer (record *Written views that depend on the run*);
-release 1.0.1 fixes the order where the file is written and is open until its
-clean build passes.
+Release 1.0.1's figures are those of release 1.0: its clean build gave the
+same netlists, the same lane LEF and Liberty views and the same top SDC byte
+for byte, and SPEF files equal but for their date line. Only the lane's func
+SDC changed, in the order of four pairs of lines.
 
-The figures below come from that build. It ran at commit dbfbd55, whose flow,
+Release 1.0's figures below come from its own build. It ran at commit dbfbd55, whose flow,
 constraint, RTL, bench and sign-off inputs equal those of the release commit.
 It repeats the build of record *Clean build of both levels at f46e967, and the
 dummy-load leaf split* (lane from an empty folder at f46e967, top continued
