@@ -12,7 +12,7 @@ FIGURES_SPOILED = $(CHECKS_OUT)/checks/figures_spoiled
 IR_TOP_SIGNOFF ?= $(BUILD)/signoff/imlay_frr_ir
 IR_LANE_SIGNOFF ?= $(BUILD)/signoff/frr_lane
 IR_INPUTS = $(BUILD)/checks/ir_inputs
-CHECK_ENV = BUILD=$(BUILD) TOP_DIR=$(FIGURES_TOP_DIR) LANE_DIR=$(FIGURES_LANE_DIR)
+CHECK_ENV = BUILD=$(BUILD) TOP_DIR=$(FIGURES_TOP_DIR) LANE_DIR=$(FIGURES_LANE_DIR) $(if $(TOP_VARIANT),TOP_VARIANT=$(TOP_VARIANT))
 CHECK_STA := sta -no_init -no_splash -threads 2 -exit
 CHECK_ODB := openroad -python -exit
 
