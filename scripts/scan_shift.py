@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Scan shift check
 
+import fnmatch
 import os
 import re
 import subprocess
@@ -13,6 +14,7 @@ LEVELS = ("frr_lane", "imlay_frr")
 LANE_CHAINS = 8
 TOP_CHAINS = 37
 FLAVOR = re.compile(r"^(\w+_ASAP7_75t_)(L|R|SL)$")
+SETTINGS = {"frr_lane": "flow/frr_lane/settings.tcl", "imlay_frr": "flow/imlay_frr/settings.tcl"}
 
 
 class CheckError(Exception):
@@ -47,19 +49,88 @@ def read_lengths(path, chains):
     return lengths
 
 
-def masters_of(netlist):
-    """Count the instances of each module that a netlist instantiates."""
-    masters = Counter()
+def instances_of(netlist):
+    """List the instances of a netlist as (module, instance name), escaped names without their backslash."""
+    found = []
     with open(need(netlist, "netlist")) as handle:
         for line in handle:
             match = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", line)
             if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
-                masters[match.group(1)] += 1
-    return masters
+                found.append((match.group(1), match.group(2).lstrip("\\")))
+    return found
+
+
+def masters_of(netlist):
+    """Count the instances of each module that a netlist instantiates."""
+    return Counter(master for master, _ in instances_of(netlist))
 
 
 def scan_flops(netlist):
     return sum(count for master, count in masters_of(netlist).items() if master.startswith("SDFH"))
+
+
+def settings_list(path, name):
+    """Return the words of the one plain 'set NAME {...}' line of a flow settings file."""
+    found = []
+    with open(need(path, "settings file")) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+" + name + r"\s+\{([^{}]*)\}\s*$", line)
+            if match:
+                found.append(match.group(1).split())
+    if len(found) != 1:
+        fail(f"{path} sets {name} as a plain list {len(found)} times, not once")
+    return found[0]
+
+
+def chain_count(settings):
+    """Count the chains of a level from its settings' triples of clock, first chain and count."""
+    words = settings_list(settings, "scan_chains")
+    if not words or len(words) % 3 or not all(word.isdigit() for word in words[1::3] + words[2::3]):
+        fail(f"{settings}: scan_chains is not a list of clock, first chain and count")
+    return max(int(first) + int(count) for first, count in zip(words[1::3], words[2::3]))
+
+
+def storage_bases():
+    """Name the kit's flip-flops and latches without their threshold flavor, clock gates left out."""
+    models = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "verilog", "stdcell")
+    files = [name for name in sorted(os.listdir(models)) if "_SEQ_" in name] if os.path.isdir(models) else []
+    if not files:
+        fail(f"no sequential cell models of the kit under {models}")
+    bases = set()
+    for name in files:
+        for module in module_ports(os.path.join(models, name)):
+            match = FLAVOR.match(module)
+            if match and not module.startswith("ICG"):
+                bases.add(match.group(1))
+    return bases
+
+
+def unscanned_flops(netlist, settings, what):
+    """Stop at any flop or latch of a netlist that is no scan flop and that the settings do not leave unscanned.
+
+    The flow swaps every flop for its scan twin apart from the scan_skip list, and a
+    plain flop elsewhere would neither shift nor be counted against the chains.
+    """
+    skip = settings_list(settings, "scan_skip")
+    storage = storage_bases()
+    left = []
+    plain = []
+    for master, name in instances_of(netlist):
+        match = FLAVOR.match(master)
+        if not match or match.group(1) not in storage or master.startswith("SDFH"):
+            continue
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in skip):
+            left.append(name)
+        else:
+            plain.append(f"{name} ({master})")
+    if left:
+        say(f"{len(left)} flops of the {what} netlist left unscanned by the settings' scan_skip: {', '.join(sorted(left))}")
+    if len(plain) == 1:
+        fail(f"the {what} netlist has 1 flop that is no scan flop and not on the scan_skip list of "
+             f"{settings}: {plain[0]}")
+    if plain:
+        fail(f"the {what} netlist has {len(plain)} flops that are no scan flops and not on the scan_skip list of "
+             f"{settings}, e.g. {', '.join(plain[:5])}")
 
 
 def module_ports(path):
@@ -144,7 +215,15 @@ def shift(level):
     lane_dir = os.environ.get("LANE_DIR", "build/frr_lane")
     top_dir = os.environ.get("TOP_DIR", "build/imlay_frr")
     work = os.environ.get("SIM_DIR", f"build/checks/scan_shift_{level}")
+    lane_settings = os.environ.get("LANE_SETTINGS", SETTINGS["frr_lane"])
+    top_settings = os.environ.get("TOP_SETTINGS", SETTINGS["imlay_frr"])
     os.makedirs(work, exist_ok=True)
+    say(f"{level} from {top_dir if level == 'imlay_frr' else lane_dir}")
+
+    # Check the chain counts of the settings against the testbench's
+    for settings, chains in ((lane_settings, LANE_CHAINS), (top_settings, TOP_CHAINS)):
+        if chain_count(settings) != chains:
+            fail(f"{settings} gives {chain_count(settings)} chains, the testbench {chains}")
 
     # Find the netlists and chain lengths
     lane_netlist = os.environ.get("LANE_NETLIST", os.path.join(lane_dir, "6_final.v"))
@@ -173,6 +252,11 @@ def shift(level):
         define = ["-DSCAN_TOP"]
     for chain in range(chains):
         say(f"chain {chain}: {lengths[chain]} flops expected")
+
+    # Every flop must be a scan flop, apart from those that the settings leave unscanned
+    unscanned_flops(lane_netlist, lane_settings, "lane")
+    if level == "imlay_frr":
+        unscanned_flops(top_netlist, top_settings, "top")
 
     # Every scan flop must be on a reported chain, or it would shift unseen
     lane_flops = scan_flops(lane_netlist)
