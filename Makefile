@@ -15,6 +15,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include tb/checks.mk
 include scripts/checks.mk
+include scripts/eco_checks.mk
 
 # The generated test inputs must match their generator
 vectors-check: vectors
@@ -70,6 +71,7 @@ own-checks: scan-shift four-state
 
 # Every level from its RTL to GDS, then sign-off of each level and the project's own checks
 # The top's IR is run alone first: the IR sum across both levels, and its planted fault, read it.
+# The release 1.1 top follows in the same order under its own configuration.
 # Each step runs even when an earlier one fails, and the target fails if any did.
 signoff: lane-views top-final
 	@status=0; \
@@ -78,5 +80,8 @@ signoff: lane-views top-final
 	$(MAKE) --no-print-directory top-ir || status=1; \
 	signoff run signoff/imlay_frr.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-top-ir || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; fi; \
 	exit $$status

@@ -9,6 +9,7 @@ rtl_dir=${RTL_DIR:-rtl}
 top_dir=${TOP_DIR:-build/imlay_frr}
 lane_dir=${LANE_DIR:-build/frr_lane}
 work=${SIM_DIR:-build/checks/four_state}
+bench=${BENCH:-tb/four_state_tb.sv}
 
 fail() {
   echo "FAIL $name: $*"
@@ -16,6 +17,8 @@ fail() {
 }
 
 mkdir -p "$work" || fail "cannot create $work"
+[ -f "$bench" ] || fail "no testbench at $bench"
+echo "$name: views $views, RTL from $rtl_dir, netlists from $top_dir and $lane_dir, bench $bench"
 
 # Control outputs, as the testbench judges them from the release of both resets:
 #   lane0_out_valid to lane3_out_valid, apb_ready, apb_slverr   0 or 1 in every clk cycle
@@ -56,7 +59,7 @@ for view in $views; do
   mkdir -p "$work/$view"
   echo "$name: compiling the $view view with Icarus (${#sources[@]} files)"
   start=$(date +%s)
-  if ! iverilog -g2012 -o "$work/$view/four_state.vvp" -s four_state_tb tb/four_state_tb.sv "${sources[@]}" \
+  if ! iverilog -g2012 -o "$work/$view/four_state.vvp" -s four_state_tb "$bench" "${sources[@]}" \
       > "$work/$view/compile.log" 2>&1; then
     grep -i error "$work/$view/compile.log" | head -n 10
     fail "the $view view did not compile ($work/$view/compile.log)"

@@ -1,0 +1,86 @@
+# Own checks on the release 1.1 top
+
+ECO_TOP_DIR ?= $(BUILD)/eco/imlay_frr
+ECO_TOP_SETTINGS ?= flow/imlay_frr/settings.tcl
+ECO_SIGNOFF_CONFIG ?= signoff/imlay_frr-eco.toml
+ECO_IR_TOP_SIGNOFF ?= $(BUILD)/signoff/imlay_frr-eco_ir
+ECO_CHECKS_OUT ?= $(CHECKS_OUT)/eco
+ECO_IR_INPUTS = $(ECO_CHECKS_OUT)/checks/ir_inputs
+# Release 1.0's targets run on the ECO'd top with outputs and documents of its own
+ECO_AS_TOP = TOP_DIR=$(ECO_TOP_DIR) CHECKS_OUT=$(ECO_CHECKS_OUT) TOP_VARIANT=eco
+ECO_ROUTED = $(addprefix $(ECO_TOP_DIR)/,6_final.v 6_final_SS.spef 6_final_FF.spef)
+ECO_IR_FILES = $(addprefix $(ECO_IR_TOP_SIGNOFF)/,report.json ir/VDD.voltage.csv ir/VSS.voltage.csv)
+ECO_OWN_CHECKS := eco-scan-shift eco-four-state eco-flat-timing eco-clock-report eco-budget-report \
+  eco-cell-figures eco-ir-levels eco-boundary-check
+
+.PHONY: eco-own-checks eco-scan-shift eco-four-state eco-flat-timing eco-clock-report eco-budget-report
+.PHONY: eco-cell-figures eco-ir-levels eco-boundary-check eco-top-ir eco-ir-inputs eco-signoff-run
+
+# Stop with every missing input of an ECO target, since a top that is not there passes nothing
+# $(1) target, $(2) files
+define eco_need
+missing=""; \
+for file in $(2); do [ -f "$$file" ] || missing="$$missing $$file"; done; \
+if [ -n "$$missing" ]; then echo "FAIL $(1): missing$$missing"; exit 1; fi
+endef
+
+# Every own check on the ECO'd top, each one run even when an earlier one fails
+eco-own-checks:
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "eco-own-checks: $$check on $(ECO_TOP_DIR)"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-own-checks: failed:$$failed"; exit 1; fi; \
+	echo "eco-own-checks: every own check passed on $(ECO_TOP_DIR)"
+
+# Shift through every chain of the ECO'd top, with the chain lengths of its own report
+eco-scan-shift:
+	@$(call eco_need,eco-scan-shift,$(ECO_TOP_DIR)/6_final.v $(ECO_TOP_DIR)/reports/scan_chains.txt)
+	LANE_DIR=$(CHECK_LANE_DIR) TOP_DIR=$(ECO_TOP_DIR) TOP_SETTINGS=$(ECO_TOP_SETTINGS) \
+	  SIM_DIR=$(ECO_CHECKS_OUT)/checks/scan_shift_imlay_frr python3 scripts/scan_shift.py imlay_frr
+
+# Patched RTL and the ECO's synthesized top
+eco-four-state: eco-src
+	RTL_DIR=$(ECO_SRC)/rtl BENCH=$(ECO_SRC)/tb/four_state_tb.sv LANE_DIR=$(CHECK_LANE_DIR) TOP_DIR=$(ECO_TOP_DIR) \
+	  SIM_DIR=$(ECO_CHECKS_OUT)/checks/four_state scripts/four_state.sh "rtl synth"
+
+eco-flat-timing:
+	@$(call eco_need,eco-flat-timing,$(ECO_ROUTED))
+	@$(MAKE) --no-print-directory flat-timing $(ECO_AS_TOP)
+
+eco-clock-report:
+	@$(call eco_need,eco-clock-report,$(ECO_ROUTED))
+	@$(MAKE) --no-print-directory clock-report $(ECO_AS_TOP)
+
+eco-budget-report:
+	@$(call eco_need,eco-budget-report,$(ECO_ROUTED))
+	@$(MAKE) --no-print-directory budget-report $(ECO_AS_TOP)
+
+eco-cell-figures:
+	@$(call eco_need,eco-cell-figures,$(ECO_TOP_DIR)/6_final.odb)
+	@$(MAKE) --no-print-directory cell-figures $(ECO_AS_TOP)
+
+eco-boundary-check:
+	@$(call eco_need,eco-boundary-check,$(ECO_TOP_DIR)/6_final.v)
+	@$(MAKE) --no-print-directory boundary-check $(ECO_AS_TOP)
+
+# Sign-off's IR analysis of the ECO'd top alone, ahead of its whole run, as for release 1.0
+eco-top-ir:
+	@$(call eco_need,eco-top-ir,$(ECO_SIGNOFF_CONFIG))
+	signoff run $(ECO_SIGNOFF_CONFIG) --only ir -j $(SIGNOFF_CORES) --out $(ECO_IR_TOP_SIGNOFF)
+	@$(MAKE) --no-print-directory eco-ir-inputs
+
+eco-ir-inputs:
+	@$(call eco_need,eco-ir-inputs,$(ECO_IR_FILES))
+	@$(MAKE) --no-print-directory ir-inputs IR_TOP_SIGNOFF=$(ECO_IR_TOP_SIGNOFF) IR_INPUTS=$(ECO_IR_INPUTS)
+
+# The ECO'd top's drop at each partition's supply pins and the partition's own
+eco-ir-levels:
+	@$(call eco_need,eco-ir-levels,$(ECO_IR_FILES))
+	@$(MAKE) --no-print-directory ir-levels $(ECO_AS_TOP) IR_TOP_SIGNOFF=$(ECO_IR_TOP_SIGNOFF) IR_INPUTS=$(ECO_IR_INPUTS)
+
+# Sign-off of the ECO'd top under its own configuration
+eco-signoff-run:
+	@$(call eco_need,eco-signoff-run,$(ECO_SIGNOFF_CONFIG))
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
