@@ -10,11 +10,13 @@ ECO_IR_INPUTS = $(ECO_CHECKS_OUT)/checks/ir_inputs
 ECO_AS_TOP = TOP_DIR=$(ECO_TOP_DIR) CHECKS_OUT=$(ECO_CHECKS_OUT) TOP_VARIANT=eco
 ECO_ROUTED = $(addprefix $(ECO_TOP_DIR)/,6_final.v 6_final_SS.spef 6_final_FF.spef)
 ECO_IR_FILES = $(addprefix $(ECO_IR_TOP_SIGNOFF)/,report.json ir/VDD.voltage.csv ir/VSS.voltage.csv)
+ECO_FOUR_STATE_SPOILED = $(ECO_CHECKS_OUT)/checks/four_state_spoiled
 ECO_OWN_CHECKS := eco-scan-shift eco-four-state eco-flat-timing eco-clock-report eco-budget-report \
   eco-cell-figures eco-ir-levels eco-boundary-check
 
 .PHONY: eco-own-checks eco-scan-shift eco-four-state eco-flat-timing eco-clock-report eco-budget-report
 .PHONY: eco-cell-figures eco-ir-levels eco-boundary-check eco-top-ir eco-ir-inputs eco-signoff-run
+.PHONY: eco-four-state-spoiled
 
 # Stop with every missing input of an ECO target, since a top that is not there passes nothing
 # $(1) target, $(2) files
@@ -44,6 +46,25 @@ eco-scan-shift:
 eco-four-state: eco-src
 	RTL_DIR=$(ECO_SRC)/rtl BENCH=$(ECO_SRC)/tb/four_state_tb.sv LANE_DIR=$(CHECK_LANE_DIR) TOP_DIR=$(ECO_TOP_DIR) \
 	  SIM_DIR=$(ECO_CHECKS_OUT)/checks/four_state scripts/four_state.sh "rtl synth"
+
+# Take the reset off the drain mask in a copy of the patched RTL
+eco-four-state-spoiled: eco-src
+	@rm -rf $(ECO_FOUR_STATE_SPOILED)
+	@mkdir -p $(ECO_FOUR_STATE_SPOILED)
+	cp -r $(ECO_SRC)/rtl/common $(ECO_SRC)/rtl/lane $(ECO_SRC)/rtl/top $(ECO_FOUR_STATE_SPOILED)/
+	sed -i "s/drain_mask  <= '0;/drain_mask  <= drain_mask;/" $(ECO_FOUR_STATE_SPOILED)/top/frr_command_engine.sv
+	@if cmp -s $(ECO_SRC)/rtl/top/frr_command_engine.sv $(ECO_FOUR_STATE_SPOILED)/top/frr_command_engine.sv; then \
+	  echo "eco-four-state-spoiled: the reset to remove was not found"; exit 1; \
+	fi
+	@if RTL_DIR=$(ECO_FOUR_STATE_SPOILED) BENCH=$(ECO_SRC)/tb/four_state_tb.sv SIM_DIR=$(ECO_FOUR_STATE_SPOILED)/work \
+	  scripts/four_state.sh rtl > $(ECO_FOUR_STATE_SPOILED)/check.log 2>&1; then \
+	  echo "eco-four-state-spoiled: the spoiled RTL passed"; exit 1; \
+	elif grep '^FAIL four-state: .*unknown control samples' $(ECO_FOUR_STATE_SPOILED)/check.log; then \
+	  grep -m 2 '^  unknown' $(ECO_FOUR_STATE_SPOILED)/check.log; \
+	  echo "eco-four-state-spoiled: the spoiled RTL failed as it must"; \
+	else \
+	  grep '^FAIL' $(ECO_FOUR_STATE_SPOILED)/check.log; echo "eco-four-state-spoiled: failed for another reason"; exit 1; \
+	fi
 
 eco-flat-timing:
 	@$(call eco_need,eco-flat-timing,$(ECO_ROUTED))
