@@ -151,10 +151,12 @@ floorplan and scan check (and that check failing on a spoiled database), and
 | `make unit-test` | Runs the counter adder alone on every carry boundary |
 | `make lane-final`, `make lane-views` | Lane flow to GDS, and its views for the top, one corner a session |
 | `make top-final` | Top flow to GDS, with the lane built first |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then `make own-checks` |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then `make own-checks`, and the same for the release 1.1 top (`make eco-top-ir`, `signoff run signoff/imlay_frr-eco.toml`, `make eco-own-checks`) |
 | `make handoff` | Copies the views of the present builds into build/handoff with a manifest, and keeps the text views in handoff/ |
 | `make top-ir` | Sign-off's IR check of the top alone, with both IR runs' reports and voltage files copied into build/checks/ir_inputs for the IR sum |
 | `make own-checks` | Scan shift, four-state simulation, flat timing, clock report, partition budget report, cell figures, the IR sum across both levels and the lane boundary check |
+| `make eco-top-ir` | Sign-off's IR check of the release 1.1 top alone into build/signoff/imlay_frr-eco_ir, with the reports and voltage files copied into build/eco/checks/ir_inputs |
+| `make eco-own-checks` | The same own checks on the release 1.1 top in build/eco/imlay_frr, four-state on the patched RTL copy and the ECO's synthesized top, results in build/eco and documents in doc/flat_timing_eco.rst, doc/clock_report_eco.rst and doc/budgets_eco.rst; each check fails while an input of that top is missing |
 | `make top-sources` | Copies the top's bump array into signoff/imlay_frr.bumps.toml, the sign-off power sources |
 
 build/ holds every result and is not part of the repository.
