@@ -37,6 +37,7 @@ endef
 
 .PHONY: own-checks flat-timing clock-report cell-figures budget-report ir-levels boundary-check top-ir ir-inputs
 .PHONY: flat-timing-spoiled clock-report-spoiled cell-figures-spoiled budget-report-spoiled ir-levels-spoiled
+.PHONY: boundary-check-spoiled
 
 own-checks: flat-timing clock-report cell-figures budget-report ir-levels boundary-check
 
@@ -160,4 +161,22 @@ ir-levels-spoiled: ir-inputs
 	  echo "ir-levels-spoiled: the spoiled voltages failed as they must"; \
 	else \
 	  grep '^FAIL' $(FIGURES_SPOILED)/ir_levels.log; echo "ir-levels-spoiled: failed for another reason"; exit 1; \
+	fi
+
+# A top netlist in which lane 0 takes liveness bit 5 from lane 3's boundary register must fail that pin
+boundary-check-spoiled:
+	@mkdir -p $(FIGURES_SPOILED)
+	sed '/^ frr_lane u_lane0 (/,/);/s/\\lane_live\[5\] ,/\\lane_live[197] ,/' $(FIGURES_TOP_DIR)/6_final.v \
+	  > $(FIGURES_SPOILED)/boundary_6_final.v
+	@if cmp -s $(FIGURES_TOP_DIR)/6_final.v $(FIGURES_SPOILED)/boundary_6_final.v; then \
+	  echo "boundary-check-spoiled: no liveness bit 5 at u_lane0 to cross"; exit 1; \
+	fi
+	@if env NETLIST=$(FIGURES_SPOILED)/boundary_6_final.v $(CHECK_STA) scripts/boundary_check.tcl \
+	  > $(FIGURES_SPOILED)/boundary_check.log 2>&1; then \
+	  echo "boundary-check-spoiled: the spoiled netlist passed"; exit 1; \
+	elif grep '^FAIL boundary_check: .*u_lane0/live_vector\[5\] is driven by lane_live\[197\]_reg' \
+	  $(FIGURES_SPOILED)/boundary_check.log; then \
+	  echo "boundary-check-spoiled: the spoiled netlist failed as it must"; \
+	else \
+	  grep '^FAIL' $(FIGURES_SPOILED)/boundary_check.log; echo "boundary-check-spoiled: failed for another reason"; exit 1; \
 	fi

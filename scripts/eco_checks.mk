@@ -16,7 +16,7 @@ ECO_OWN_CHECKS := eco-scan-shift eco-four-state eco-flat-timing eco-clock-report
 
 .PHONY: eco-own-checks eco-scan-shift eco-four-state eco-flat-timing eco-clock-report eco-budget-report
 .PHONY: eco-cell-figures eco-ir-levels eco-boundary-check eco-top-ir eco-ir-inputs eco-signoff-run
-.PHONY: eco-four-state-spoiled
+.PHONY: eco-four-state-spoiled eco-scan-shift-plain-flop eco-boundary-check-spoiled
 
 # Stop with every missing input of an ECO target, since a top that is not there passes nothing
 # $(1) target, $(2) files
@@ -65,6 +65,16 @@ eco-four-state-spoiled: eco-src
 	else \
 	  grep '^FAIL' $(ECO_FOUR_STATE_SPOILED)/check.log; echo "eco-four-state-spoiled: failed for another reason"; exit 1; \
 	fi
+
+# One plain flop in the ECO'd top netlist
+eco-scan-shift-plain-flop:
+	@$(call eco_need,eco-scan-shift-plain-flop,$(ECO_TOP_DIR)/6_final.v $(ECO_TOP_DIR)/reports/scan_chains.txt)
+	@$(MAKE) --no-print-directory scan-shift-plain-flop $(ECO_AS_TOP) TOP_SETTINGS=$(ECO_TOP_SETTINGS)
+
+# Lane 0's liveness bit 5 crossed to lane 3's register in the ECO'd top netlist
+eco-boundary-check-spoiled:
+	@$(call eco_need,eco-boundary-check-spoiled,$(ECO_TOP_DIR)/6_final.v)
+	@$(MAKE) --no-print-directory boundary-check-spoiled $(ECO_AS_TOP)
 
 eco-flat-timing:
 	@$(call eco_need,eco-flat-timing,$(ECO_ROUTED))
