@@ -9,7 +9,7 @@ ECO_IR_INPUTS = $(ECO_CHECKS_OUT)/checks/ir_inputs
 # Release 1.0's targets run on the ECO'd top with outputs and documents of its own
 ECO_AS_TOP = TOP_DIR=$(ECO_TOP_DIR) CHECKS_OUT=$(ECO_CHECKS_OUT) TOP_VARIANT=eco
 ECO_ROUTED = $(addprefix $(ECO_TOP_DIR)/,6_final.v 6_final_SS.spef 6_final_FF.spef)
-ECO_IR_FILES = $(addprefix $(ECO_IR_TOP_SIGNOFF)/,report.json ir/VDD.voltage.csv ir/VSS.voltage.csv)
+ECO_IR_FILES = $(foreach run,$(ECO_IR_TOP_SIGNOFF) $(IR_LANE_SIGNOFF),$(addprefix $(run)/,report.json ir/VDD.voltage.csv ir/VSS.voltage.csv))
 ECO_FOUR_STATE_SPOILED = $(ECO_CHECKS_OUT)/checks/four_state_spoiled
 ECO_OWN_CHECKS := eco-scan-shift eco-four-state eco-flat-timing eco-clock-report eco-budget-report \
   eco-cell-figures eco-ir-levels eco-boundary-check
