@@ -80,6 +80,7 @@ signoff: lane-views top-final
 	$(MAKE) --no-print-directory top-ir || status=1; \
 	signoff run signoff/imlay_frr.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-final || status=1; \
 	$(MAKE) --no-print-directory eco-top-ir || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \

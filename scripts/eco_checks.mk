@@ -2,7 +2,7 @@
 
 ECO_TOP_DIR ?= $(BUILD)/eco/imlay_frr
 ECO_TOP_SETTINGS ?= flow/imlay_frr/settings.tcl
-ECO_SIGNOFF_CONFIG ?= signoff/imlay_frr-eco.toml
+ECO_SIGNOFF_CONFIG ?= signoff/imlay_frr_eco.toml
 ECO_IR_TOP_SIGNOFF ?= $(BUILD)/signoff/imlay_frr-eco_ir
 ECO_CHECKS_OUT ?= $(CHECKS_OUT)/eco
 ECO_IR_INPUTS = $(ECO_CHECKS_OUT)/checks/ir_inputs
