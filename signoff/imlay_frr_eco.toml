@@ -39,3 +39,38 @@ max = 0
 [[rebuilt]]
 committed = "handoff/imlay_frr_eco/imlay_frr_eco_func.sdc"
 built = "build/eco/imlay_frr/6_final.sdc"
+
+# Planted faults for the project's own checks on the ECO'd top
+[[fault]]
+name = "eco_four_state_drain_mask"
+patch = "tests/faults/eco_drain_mask_no_reset.patch"
+command = "make eco-src && env RTL_DIR=build/eco/src/rtl BENCH=build/eco/src/tb/four_state_tb.sv SIM_DIR=build/eco/checks/four_state scripts/four_state.sh rtl"
+says = "FAIL four-state"
+
+[[fault]]
+name = "eco_flat_timing_lane_inputs"
+patch = "tests/faults/top_lane_input_delay.patch"
+command = "env TOP_DIR=build/eco/imlay_frr TOP_VARIANT=eco OUT_DIR=build/eco/flat CORNER=SS MODE=func sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl"
+says = "FAIL flat_timing: func at SS, setup"
+needs = ["build/eco/imlay_frr/6_final.v", "build/eco/imlay_frr/6_final_SS.spef", "build/frr_lane/6_final.v", "build/frr_lane/6_final_SS.spef"]
+
+[[fault]]
+name = "eco_budget_report_lane_inputs"
+patch = "tests/faults/lane_input_budget.patch"
+command = "env TOP_DIR=build/eco/imlay_frr TOP_VARIANT=eco OUT_DIR=build/eco/budgets CORNER=SS MODE=func sta -no_init -no_splash -threads 2 -exit scripts/budget_report.tcl"
+says = "FAIL budget_report"
+needs = ["build/eco/imlay_frr/6_final.v", "build/eco/imlay_frr/6_final_SS.spef", "build/frr_lane/6_final.v", "build/frr_lane/6_final_SS.spef"]
+
+[[fault]]
+name = "eco_boundary_live_bit_crossed"
+build = '''sed -i '/^ frr_lane u_lane0 (/,/);/s/\\lane_live\[5\] ,/\\lane_live[197] ,/' build/eco/imlay_frr/6_final.v'''
+command = "env NETLIST=build/eco/imlay_frr/6_final.v sta -no_init -no_splash -threads 2 -exit scripts/boundary_check.tcl"
+says = "FAIL boundary_check"
+needs = ["build/eco/imlay_frr/6_final.v"]
+
+[[fault]]
+name = "eco_scan_shift_plain_flop"
+build = "python3 scripts/spoil_scan_flop.py build/eco/imlay_frr/6_final.v build/eco/imlay_frr/6_final.v"
+command = "env TOP_DIR=build/eco/imlay_frr LANE_DIR=build/frr_lane SIM_DIR=build/eco/checks/scan_shift_imlay_frr python3 scripts/scan_shift.py imlay_frr"
+says = "FAIL scan-shift: the top netlist has 1 flop that is no scan flop"
+needs = ["build/eco/imlay_frr/6_final.v", "build/eco/imlay_frr/reports/scan_chains.txt", "build/frr_lane/6_final.v", "build/frr_lane/reports/scan_chains.txt"]
