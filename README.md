@@ -88,6 +88,47 @@ Open:
 - Margins are small in places: the lane's IR drop on VSS (0.744% of 0.8%),
   the top's on VDD (1.176% of 1.2%), and hold at FF inside the partition
   copies in the flat run (+4.3 ps).
+- Simulation probes of the drain work found release 1.0 behaviour that its
+  documents do not state, listed in *Imlay-FRR design review* (D9) and not
+  changed: a core reset shorter than about two `apb_clk` cycles that ends in
+  the setup phase of a command's write lets the command run while it is
+  reported failed; a write that completes on the edge where the APB
+  registers enter reset gets OKAY and is lost; a table write whose COMMAND
+  write lands after an APB reset runs with `TW_LANES` reset to 0, writes no
+  lane and reports done. Also, in the top's bench under Verilator 5.046,
+  `apb_at_falling_edge()` is never true, because `$realtime * 1000.0` in an
+  expression is truncated to whole nanoseconds, so every access starts one
+  falling edge later than the bench intends; no result depends on it.
+
+### Release 1.1, the administrative drain (in progress)
+
+Release 1.1 adds an administrative port drain as an ECO on the routed
+release 1.0 top (*Imlay-FRR specification*, section on the drain mask, and
+*Imlay-FRR interface*). Release 1.0's RTL, bench and flow stay as they are:
+the RTL and bench changes are eco/rtl.patch and eco/tb.patch, which
+`make eco-src` applies to a copy, and the ECO is the scripted stages of
+flow/imlay_frr_eco/ (`make eco-final`), signed off under `imlay_frr-eco`
+(signoff/imlay_frr_eco.toml). Done and run so far:
+
+- The patched design's bench: `make eco-test` passes its 12 runs, which
+  carry release 1.0's tests and seven drain tests (19 tests). Sign-off's
+  function checks on the patched design (design, bench, coverage and
+  mutants, with a scratch configuration) passed: 29 of 30 and 20 of 20
+  mutants caught, the survivor being the counter adder's long carry of
+  release 1.0.
+- The logic stage on the routed top adds 346 cells (69 scan flops, 75 gates
+  on the boundary branches of the live nets, the mask's multiplexers and
+  read path, 18 buffers) and changes the D input of 41 registers. On the
+  top's global-route database the patch passed sign-off's `equiv` against
+  the resynthesized patched RTL, and `rtl`, `crossings` and `structure`.
+- The own checks take the ECO'd top (`make eco-own-checks`, with documents
+  named per design), and scan shift fails on any plain flop.
+
+Open: the ECO's detailed route (the untouched nets held as special wires,
+so that only the touched nets and those passing beside a new cell are
+routed again) has not finished, so the ECO'd top has no final database, no
+sign-off run and no own-check run yet; D2 to D5 and D9 of the design review
+are open; release 1.1 is not declared.
 
 ### RTL freeze
 
