@@ -132,9 +132,12 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc [file join $reports eco_route_drc.rpt] -droute_end_iter 24 -verbose 1
 
 # Give the held nets back their own wires
+# Look the special wires up again, since the router writes back first.
 foreach {net special} $held {
-  odb::dbSWire_destroy $special
   $net clearSpecial
+  foreach wire [$net getSWires] {
+    odb::dbSWire_destroy $wire
+  }
 }
 
 # Stop at any open net or rule marker

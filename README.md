@@ -124,11 +124,16 @@ flow/imlay_frr_eco/ (`make eco-final`), signed off under `imlay_frr-eco`
 - The own checks take the ECO'd top (`make eco-own-checks`, with documents
   named per design), and scan shift fails on any plain flop.
 
-Open: the ECO's detailed route (the untouched nets held as special wires,
-so that only the touched nets and those passing beside a new cell are
-routed again) has not finished, so the ECO'd top has no final database, no
-sign-off run and no own-check run yet; D2 to D5 and D9 of the design review
-are open; release 1.1 is not declared.
+Open: the ECO's detailed route holds the untouched nets as special wires,
+so that only the touched nets (611) and those whose lower-layer wires pass
+beside a new cell (2,784) are routed again. On the routed top it ran its 24
+iterations down to 5 markers on M2 (one end-of-line, one metal spacing,
+three end-of-line keep-outs), and the session then crashed (signal 11, heap
+corruption) after the router finished and before the database was written.
+The stage now looks each held net's special wires up again before it
+destroys them; that change has not been run. The ECO'd top therefore has no
+final database, sign-off run or own-check run yet; D2 to D5 and D9 of the
+design review are open; release 1.1 is not declared.
 
 ### RTL freeze
 
