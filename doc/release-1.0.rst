@@ -42,6 +42,14 @@ the flow writes changed: the netlists, the lane's LEF and Liberty and the
 top's SDC are the same bytes as release 1.0's, and the SPEF files differ only
 in their date line, so every figure of release 1.0 stands.
 
+Release 1.0.1 is commit cdf1859. Its build is the clean build of 44c8754, the
+fix, whose flow and every other input equal the release's. At the release
+commit, ``make signoff`` on that build gave SIGNOFF PASS on both levels (lane
+31 checks, top 32) with every own check passing, and ``signoff run
+--release`` passed on both levels. The manifest comes from commit bc3a934,
+which adds the documents that those own checks regenerated with the new
+stage stamps.
+
 What the release holds
 ----------------------
 

@@ -77,6 +77,38 @@ manifest (from its own clean build):
   four derate pairs, the fixed order above.
 
 In that build's own sign-off run the lane failed ``rebuilt`` on the old
-committed SDC, as expected, and the run was stopped. Release 1.0.1 commits
-the new view; its sign-off runs are given in *Release 1.0.1* of the release
-notes.
+committed SDC, as expected, and the run was stopped.
+
+Sign-off of release 1.0.1
+-------------------------
+
+Commit cdf1859 (release 1.0.1) commits the lane's func SDC from this build.
+The checkout was moved there and ``make signoff`` ran again on the same build
+folder: every stage was up to date, and its sign-off steps gave::
+
+    SIGNOFF PASS frr_lane: 31 passed; not applicable: frozen, antenna, levels
+    PASS  ir           2 of 2 items passed, 252 s      (make top-ir)
+    SIGNOFF PASS imlay_frr: 32 passed; not applicable: frozen, antenna
+
+and every own check passed (flat timing, clock report, cell figures, budget
+report, IR across both levels, boundary check, scan shift and the four-state
+run). Beside it, at the same commit,
+``signoff run --release`` gave::
+
+    SIGNOFF PASS frr_lane: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS imlay_frr: 32 passed; not applicable: frozen, antenna
+
+with the survivors of release 1.0 (lane: the repair list index bit 8 and the
+write port's ``~pending`` term; top: the counter adder's long carry). Runs of
+both levels with ``--record`` wrote runs/signoff.csv again with every figure as recorded. The own
+checks regenerated the flat timing, clock and budget documents with the new
+stage stamps and otherwise the same text, committed in bc3a934, where ``make
+handoff`` wrote the manifest. Against release 1.0's manifest the digests of
+the lane's func SDC, both GDS files, the SPEF files and the two documents
+changed, and the stamps of the ``6_final`` and later stages. The GDS files
+were not compared with release 1.0's layout, whose files are not on this
+machine.
+
+The routed top of this build (its picture stage, ``6_image``):
+
+.. image:: imlay_frr_sdc_order.png

@@ -43,6 +43,8 @@ imlay_frr-release, first top           extracted  +0.009      0          +0.005 
 imlay_frr-release                      sign-off   +0.022      0          +0.005    0         0      3,156
 frr_lane-release-build                 sign-off   +0.061      0          +0.004    0         0      3,911
 imlay_frr-release-build                sign-off   +0.022      0          +0.005    0         0      3,156
+frr_lane-sdc-order                     sign-off   +0.061      0          +0.004    0         0      3,911
+imlay_frr-sdc-order                    sign-off   +0.022      0          +0.005    0         0      3,156
 =====================================  =========  ==========  =========  ========  ========  =====  ==========
 
 Records: *frr_lane placement at 0.941 ns*, *frr_lane
@@ -56,5 +58,6 @@ routed ECO*, *frr_lane rebuilt on the budgets of the first routed top* and
 rebuilt lane, and the counter RAM trim*, *frr_lane memory clock lead on
 extracted wires* and *Clean build of both levels, and the boundary register
 swap* and *Clean build of both levels at f46e967, and the dummy-load leaf split* and
-*Release 1.0 build from an empty folder*. The sign-off row's hold figure is the worst over SS, TT and FF,
+*Release 1.0 build from an empty folder* and *Written views that depend on
+the run*. The sign-off row's hold figure is the worst over SS, TT and FF,
 and those of the top's routing rows over SS and FF.

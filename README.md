@@ -16,8 +16,10 @@ top logic with its counter RAMs in the west arm.
 
 ## Status
 
-Release 1.0.1 is the current release (notes in doc/release-1.0.rst, section
-*Release 1.0.1*). It is release 1.0 with one change: the final stage writes
+Release 1.0.1 is the current release, commit cdf1859 (notes in
+doc/release-1.0.rst, section *Release 1.0.1*). On its clean build,
+`make signoff` gave SIGNOFF PASS on both levels (lane 31 checks, top 32) with
+every own check passing, and `signoff run --release` passed on both levels. It is release 1.0 with one change: the final stage writes
 the derates of the func SDC in a fixed order. Release 1.0 (commit 0320543)
 had passed `make signoff` from an empty build folder, but a later clean
 build of the same inputs on another host wrote the lane's two memory derates
