@@ -19,8 +19,9 @@ top logic with its counter RAMs in the west arm.
 Release 1.0.1 is the current release, commit cdf1859 (notes in
 doc/release-1.0.rst, section *Release 1.0.1*). On its clean build,
 `make signoff` gave SIGNOFF PASS on both levels (lane 31 checks, top 32) with
-every own check passing, and `signoff run --release` passed on both levels. It is release 1.0 with one change: the final stage writes
-the derates of the func SDC in a fixed order. Release 1.0 (commit 0320543)
+every own check passing, and `signoff run --release` passed on both
+levels. It is release 1.0 with one change: the final stage writes the
+derates of the func SDC in a fixed order. Release 1.0 (commit 0320543)
 had passed `make signoff` from an empty build folder, but a later clean
 build of the same inputs on another host wrote the lane's two memory derates
 in the other order, so the lane's `rebuilt` check failed on
@@ -40,8 +41,9 @@ dummy-load leaf split* (lane from an empty folder at f46e967, top continued
 from its tree stage at c39b658, the commit that made the tree stage's leaf
 split count the tree builder's dummy loads): the same final netlists, DEF,
 SDC and lane views byte for byte, SPEF equal but for the date line, the same
-GDS layout, and equal sign-off figures. runs/signoff.csv was renewed
-(`signoff run --record`) from that earlier build.
+GDS layout, and equal sign-off figures. runs/signoff.csv was written again
+by `signoff run --record` on both levels of the release 1.0.1 build, with
+every figure unchanged.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
