@@ -54,7 +54,8 @@ eco-logic: eco-synth top-final
 
 # Detailed routing of the touched nets
 eco-route: eco-logic
-	@$(ECO_RUN) eco_2_route "$(ECO_LOAD) flow/imlay_frr_eco/route.tcl $(ECO_STAMPS)/eco_1_logic" \
+	@$(ECO_RUN) eco_2_route "$(ECO_LOAD) flow/imlay_frr_eco/route.tcl flow/imlay_frr_eco/reroute.tcl \
+	  flow/imlay_frr_eco/route_scratch.tcl $(ECO_STAMPS)/eco_1_logic" \
 	  "eco_2_route.odb" $(TOP_ROUTE_OPENROAD) flow/imlay_frr_eco/route.tcl
 
 # Fill, extraction and hand-off files, the merged GDS and the picture, as for release 1.0
@@ -62,6 +63,12 @@ eco-final: eco-route
 	@$(ECO_RUN) 6_final "$(ECO_LOAD) flow/imlay_frr/shared_stage.tcl $(TOP_SDC) flow/scripts/figures.tcl flow/scripts/final.tcl \
 	  $(ECO_STAMPS)/eco_2_route" "6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_SS.spef 6_final_TT.spef 6_final_FF.spef" \
 	  env SHARED_STAGE=flow/scripts/final.tcl FINAL_SOURCE=eco_2_route $(TOP_SHARED_MULTI)
+	@for corner in $(TOP_CORNERS); do \
+	  CORNER=$$corner CLOCK_SOURCE=6_final PARASITICS=extracted $(ECO_RUN) 6_final_clock_$$corner \
+	    "$(ECO_LOAD) $(TOP_SDC) $(TOP_CLOCK) flow/imlay_frr/clock_report.tcl flow/imlay_frr_eco/clock_report.tcl \
+	    $(ECO_STAMPS)/6_final" "reports/6_final_clock_$$corner.txt" $(TOP_OPENROAD) flow/imlay_frr_eco/clock_report.tcl \
+	    || exit 1; \
+	done
 	@$(ECO_RUN) 6_gds "$(ECO_COMMON) flow/imlay_frr/gds.tcl flow/imlay_frr/merge_gds.py flow/scripts/stream.py \
 	  $(LANE_VIEWS)/6_final.gds $(ECO_STAMPS)/6_final" "6_final.gds" $(TOP_OPENROAD) flow/imlay_frr/gds.tcl
 	@$(ECO_RUN) 6_image "$(ECO_LOAD) flow/imlay_frr/shared_stage.tcl flow/scripts/final_image.tcl $(ECO_STAMPS)/6_final" \
