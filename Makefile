@@ -30,6 +30,14 @@ function:
 mutants:
 	signoff run signoff/imlay_frr.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_mutants
 
+# The same on the patched copy of release 1.1's drain
+.PHONY: eco-function eco-mutants
+eco-function: eco-src
+	signoff run signoff/imlay_frr_eco.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_eco
+
+eco-mutants: eco-src
+	signoff run signoff/imlay_frr_eco.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_eco_mutants
+
 # Constraints and taps on the placed lane and the synthesized top
 early: lane-gpl top-synth
 	signoff run signoff/frr_lane.toml --early $(BUILD)/frr_lane/3_2_scan.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_lane
@@ -52,7 +60,7 @@ floorplan-check-spoiled: lane-gpl
 	fi
 
 # Continuous integration
-ci: vectors-check model-test test unit-test function mutants lane-gpl floorplan-check floorplan-check-spoiled early
+ci: vectors-check model-test test unit-test function mutants eco-test eco-function eco-mutants lane-gpl floorplan-check floorplan-check-spoiled early
 	@echo "ci: every step passed"
 
 # The top's bump array, written by its bumps stage, is kept in signoff/ as sign-off's power sources
