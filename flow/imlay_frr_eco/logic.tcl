@@ -47,6 +47,21 @@ proc port_net {name} {
   return [$term getNet]
 }
 
+# The net behind an input port's buffer, which the new logic reads, so that
+# every port keeps its buffer between it and the logic
+proc buffered_port_net {name} {
+  set buffers {}
+  foreach iterm [[port_net $name] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  if {[llength $buffers] != 1} {
+    error "port $name drives [llength $buffers] buffers, not one"
+  }
+  return [[[lindex $buffers 0] findITerm Y] getNet]
+}
+
 proc new_net {name} {
   return [odb::dbNet_create $::block eco_${name}_net]
 }
@@ -103,14 +118,14 @@ set apb_reset_b [pin_net apb_reset_n_reg QN]
 set write_accept_b [pin_net u_apb_regs.write_accept_reg QN]
 set core_reset_sync_b [pin_net u_apb_regs.core_reset_sync_reg QN]
 set ready_b [pin_net apb_ready_reg QN]
-set apb_sel [port_net apb_sel]
-set apb_enable [port_net apb_enable]
-set apb_write [port_net apb_write]
+set apb_sel [buffered_port_net apb_sel]
+set apb_enable [buffered_port_net apb_enable]
+set apb_write [buffered_port_net apb_write]
 for {set bit 2} {$bit < 12} {incr bit} {
-  set addr($bit) [port_net "apb_addr\[$bit\]"]
+  set addr($bit) [buffered_port_net "apb_addr\[$bit\]"]
 }
 for {set bit 0} {$bit < 3} {incr bit} {
-  set wdata($bit) [port_net "apb_wdata\[$bit\]"]
+  set wdata($bit) [buffered_port_net "apb_wdata\[$bit\]"]
 }
 
 # Core: opcode bit 2, captured with the other opcode bits when a command starts

@@ -112,6 +112,15 @@ proc hold_wire {net} {
   return [list $special $shapes]
 }
 
+proc hold_wire_anywhere {net} {
+  global near
+  set saved $near
+  set near {}
+  set copy [hold_wire $net]
+  set near $saved
+  return $copy
+}
+
 # Hold every routed net that is not listed
 set held 0
 set held_shapes 0
@@ -129,7 +138,13 @@ foreach net [$block getNets] {
   if {[$net getWire] eq "NULL"} {
     continue
   }
-  set copy [hold_wire $net]
+  # A clock net is held even beside a new cell, so that release 1.0's clock
+  # wiring and latencies stay; a rule marker on it routes it in the next round.
+  if {[$net getSigType] eq "CLOCK"} {
+    set copy [hold_wire_anywhere $net]
+  } else {
+    set copy [hold_wire $net]
+  }
   if {$copy eq {}} {
     lappend released [$net getName]
     odb::dbWire_destroy [$net getWire]
