@@ -39,7 +39,7 @@ ECO_COMMON := flow/imlay_frr_eco/settings.tcl $(TOP_COMMON)
 ECO_LOAD := $(ECO_COMMON) flow/scripts/load.tcl flow/scripts/checks.tcl
 ECO_START := $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/reports/scan_chains.txt
 
-.PHONY: eco-synth eco-logic eco-route eco-final
+.PHONY: eco-synth eco-logic eco-route eco-repair eco-final
 
 # The patched RTL synthesized as the flow synthesizes release 1.0, the netlist that equivalence reads
 eco-synth: eco-src $(TOP_LANE_TARGET)
@@ -58,11 +58,19 @@ eco-route: eco-logic
 	  flow/imlay_frr_eco/route_scratch.tcl $(ECO_STAMPS)/eco_1_logic" \
 	  "eco_2_route.odb" $(TOP_ROUTE_OPENROAD) flow/imlay_frr_eco/route.tcl
 
+# Setup, hold, slew and capacitance repair on the extracted wires, adding buffers alone
+# The margins (ps) are those of release 1.0's routed ECO stage.
+eco-repair: eco-route
+	@$(ECO_RUN) eco_3_repair "$(ECO_LOAD) $(TOP_SDC) flow/scripts/figures.tcl flow/scripts/extract.tcl \
+	  flow/imlay_frr_eco/repair.tcl flow/imlay_frr_eco/reroute.tcl flow/imlay_frr_eco/route_scratch.tcl \
+	  $(ECO_STAMPS)/eco_2_route" "eco_3_repair.odb" \
+	  env "CORNERS=$(TOP_CORNERS)" ECO_SETUP=5 ECO_HOLD=5 $(TOP_ROUTE_OPENROAD) flow/imlay_frr_eco/repair.tcl
+
 # Fill, extraction and hand-off files, the merged GDS and the picture, as for release 1.0
-eco-final: eco-route
+eco-final: eco-repair
 	@$(ECO_RUN) 6_final "$(ECO_LOAD) flow/imlay_frr/shared_stage.tcl $(TOP_SDC) flow/scripts/figures.tcl flow/scripts/final.tcl \
-	  $(ECO_STAMPS)/eco_2_route" "6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_SS.spef 6_final_TT.spef 6_final_FF.spef" \
-	  env SHARED_STAGE=flow/scripts/final.tcl FINAL_SOURCE=eco_2_route $(TOP_SHARED_MULTI)
+	  $(ECO_STAMPS)/eco_3_repair" "6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final_SS.spef 6_final_TT.spef 6_final_FF.spef" \
+	  env SHARED_STAGE=flow/scripts/final.tcl FINAL_SOURCE=eco_3_repair $(TOP_SHARED_MULTI)
 	@for corner in $(TOP_CORNERS); do \
 	  CORNER=$$corner CLOCK_SOURCE=6_final PARASITICS=extracted $(ECO_RUN) 6_final_clock_$$corner \
 	    "$(ECO_LOAD) $(TOP_SDC) $(TOP_CLOCK) flow/imlay_frr/clock_report.tcl flow/imlay_frr_eco/clock_report.tcl \

@@ -43,7 +43,9 @@ HANDOFF_ECO = \
 # Add the budget and clock reports
 HANDOFF_DOCS := \
   doc/budgets.rst:doc/budgets.rst:checkout \
-  doc/clock_report.rst:doc/clock_report.rst:checkout
+  doc/clock_report.rst:doc/clock_report.rst:checkout \
+  doc/budgets_eco.rst:doc/budgets_eco.rst:checkout \
+  doc/clock_report_eco.rst:doc/clock_report_eco.rst:checkout
 
 HANDOFF_VIEWS = $(HANDOFF_LANE) $(HANDOFF_TOP) $(HANDOFF_ECO) $(HANDOFF_DOCS)
 

@@ -27,6 +27,14 @@ keep = ["pins", "pin_order", "outline", "placement"]
 except = ["FILLER*"]
 reason = "the ECO takes out the filler cells and fills again after placing its own cells"
 
+# The logic stage adds 346 cells (69 scan flops, 75 boundary gates, the mask's
+# multiplexers and read path, 18 buffers); the repair stage adds hold and slew
+# buffers, estimated at no more than 74 from the 26 hold endpoints of the
+# routed ECO before repair. Fill is not counted (frozen except).
+[[goal]]
+figure = "cells_added"
+max = 420
+
 [[goal]]
 figure = "cells_moved"
 max = 0
