@@ -58,13 +58,13 @@ eco-route: eco-logic
 	  flow/imlay_frr_eco/route_scratch.tcl $(ECO_STAMPS)/eco_1_logic" \
 	  "eco_2_route.odb" $(TOP_ROUTE_OPENROAD) flow/imlay_frr_eco/route.tcl
 
-# Setup, hold, slew and capacitance repair on the extracted wires, adding buffers alone
-# The margins (ps) are those of release 1.0's routed ECO stage.
+# Hold repair on the extracted wires, adding buffers alone
+# The margin (ps) is that of release 1.0's routed ECO stage.
 eco-repair: eco-route
 	@$(ECO_RUN) eco_3_repair "$(ECO_LOAD) $(TOP_SDC) flow/scripts/figures.tcl flow/scripts/extract.tcl \
 	  flow/imlay_frr_eco/repair.tcl flow/imlay_frr_eco/reroute.tcl flow/imlay_frr_eco/route_scratch.tcl \
 	  $(ECO_STAMPS)/eco_2_route" "eco_3_repair.odb" \
-	  env "CORNERS=$(TOP_CORNERS)" ECO_SETUP=5 ECO_HOLD=5 $(TOP_ROUTE_OPENROAD) flow/imlay_frr_eco/repair.tcl
+	  env "CORNERS=$(TOP_CORNERS)" ECO_HOLD=5 $(TOP_ROUTE_OPENROAD) flow/imlay_frr_eco/repair.tcl
 
 # Fill, extraction and hand-off files, the merged GDS and the picture, as for release 1.0
 eco-final: eco-repair
@@ -81,3 +81,5 @@ eco-final: eco-repair
 	  $(LANE_VIEWS)/6_final.gds $(ECO_STAMPS)/6_final" "6_final.gds" $(TOP_OPENROAD) flow/imlay_frr/gds.tcl
 	@$(ECO_RUN) 6_image "$(ECO_LOAD) flow/imlay_frr/shared_stage.tcl flow/scripts/final_image.tcl $(ECO_STAMPS)/6_final" \
 	  "imlay_frr_routed.png" env SHARED_STAGE=flow/scripts/final_image.tcl $(TOP_GUI) flow/imlay_frr/shared_stage.tcl
+	@$(ECO_RUN) 6_eco_image "$(ECO_LOAD) flow/imlay_frr_eco/image.tcl $(ECO_STAMPS)/6_final" \
+	  "imlay_frr_eco_cells.png" $(TOP_GUI) flow/imlay_frr_eco/image.tcl

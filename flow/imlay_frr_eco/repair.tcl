@@ -1,11 +1,13 @@
-# Drain ECO repair stage (env CORNERS, ECO_SETUP and ECO_HOLD margins in ps; reads eco_2_route.odb;
+# Drain ECO repair stage (env CORNERS, ECO_HOLD margin in ps; reads eco_2_route.odb;
 # writes eco_3_repair.odb and reports/eco_repair_*)
 #
-# Setup, hold, slew and capacitance are repaired on the extracted wires of the
-# routed ECO. Every cell of release 1.0 is dont_touch here, so that repair only
-# adds buffers and sizes the ECO's own cells: no cell of 1.0 is resized, moved
-# or removed. Scan enable and test mode are freed, so that hold on the new cells'
-# shift paths is repaired with their functional paths. The new buffers are
+# Hold is repaired on the extracted wires of the routed ECO, by added buffers
+# alone; setup, slew and capacitance met sign-off's limits there, so they are
+# not repaired. The stage stops if repair resized or removed a cell of release
+# 1.0. (Making 1.0's cells dont_touch stopped repair with RSZ-3006, since it
+# cannot put a buffer in front of a dont_touch load.) Scan enable is freed, so
+# that hold on the new cells' shift paths is repaired with their functional
+# paths. The new buffers are
 # placed with every other cell locked, and their nets routed with every other
 # wire held (flow/imlay_frr_eco/reroute.tcl).
 
@@ -37,26 +39,20 @@ set summary [file join $reports eco_repair_summary.txt]
 file delete $summary
 report_corner_slack $summary "routed and extracted ECO, scan enable free, before repair"
 
-# Keep release 1.0's cells as they are
+# Note each cell's master
 set eco_cells {}
 foreach name [eco_read_list [file join $reports eco_instances.txt]] {
   dict set eco_cells $name 1
 }
 set before {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set before $name [[$inst getMaster] getName]
-  if {![dict exists $eco_cells $name]} {
-    $inst setDoNotTouch 1
-  }
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # Repair on the extracted wires, with incremental global routing from the routed guides
 global_route -start_incremental
 # A net that repair adds has no extracted parasitics and is estimated until the
 # final stage extracts it; the margins cover that estimate.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(ECO_SETUP) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD) -verbose
 report_corner_slack $summary "after repair, estimated on the new nets"
 
@@ -71,9 +67,15 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
+foreach inst $changed {
+  set name [$inst getName]
+  if {[dict exists $before $name] && ![dict exists $eco_cells $name]} {
+    error "repair resized $name, a cell of release 1.0"
+  }
+}
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    error "repair removed $name"
   }
 }
 eco_write_list [file join $reports eco_repair_added.txt] [lsort $added]
