@@ -29,9 +29,10 @@ reason = "the ECO takes out the filler cells and fills again after placing its o
 
 # The logic stage adds 346 cells (69 scan flops, 75 boundary gates, the mask's
 # multiplexers and read path, 18 buffers); the repair stage adds hold buffers.
-# The first estimate, 420, allowed 74 of them; the repair stage added 77 for
-# 40 endpoints, so the bound is 440, with 17 cells to spare. Fill is not
-# counted (frozen except).
+# The first estimate, 420, allowed 74 of them. A repair run on an earlier
+# route of the ECO added 77 for 40 endpoints, so the bound was raised to 440;
+# the repair run of record adds 64 for 31 endpoints. Fill is not counted
+# (frozen except).
 [[goal]]
 figure = "cells_added"
 max = 440

@@ -8,8 +8,8 @@
 # cannot put a buffer in front of a dont_touch load.) Scan enable is freed, so
 # that hold on the new cells' shift paths is repaired with their functional
 # paths. The new buffers are
-# placed with every other cell locked, and their nets routed with every other
-# wire held (flow/imlay_frr_eco/reroute.tcl).
+# placed with every other cell locked, and their nets routed incrementally
+# (flow/imlay_frr_eco/reroute.tcl).
 
 source [file join flow scripts load.tcl]
 source [file join flow scripts figures.tcl]
@@ -101,7 +101,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route the nets of the changed cells, every other wire held
+# Route the nets of the changed cells incrementally
 set nets {}
 foreach inst $changed {
   foreach term [$inst getITerms] {
@@ -111,11 +111,10 @@ foreach inst $changed {
     }
   }
 }
-set near [file join $reports eco_repair_cells.txt]
-eco_write_list $near [lsort [lmap inst $changed {$inst getName}]]
+eco_write_list [file join $reports eco_repair_cells.txt] [lsort [lmap inst $changed {$inst getName}]]
 global_route -end_incremental
 global_connect
-set markers [eco_reroute [lsort -unique $nets] $near eco_repair]
+set markers [eco_reroute [lsort -unique $nets] eco_repair]
 if {![design_is_routed -verbose]} {
   error "the design has unrouted nets after the ECO's repair"
 }

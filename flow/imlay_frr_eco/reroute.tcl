@@ -1,14 +1,14 @@
-# Detailed routing of chosen nets on a routed database, every other wire held (gives eco_reroute)
+# Detailed routing of chosen nets on a routed database (gives eco_reroute)
 #
-# The router runs in a scratch session read from this database's DEF, where every
-# routed net that is not to be routed is made special, its wires copied as fixed
-# shapes; a router run inside a session read from the database itself, with the
-# held nets made special there, crashed (signal 11) after the router finished.
-# The routed nets' wires are then read back into this database from the scratch
-# session's DEF (read_def -incremental with those nets alone), so every other
-# object of the database stays as it is. A net that ends in a rule marker is
-# routed again in a further round with its neighbour in the marker, up to three
-# rounds.
+# The router runs in a scratch session read from this database's DEF
+# (flow/imlay_frr_eco/route_scratch.tcl), where the chosen nets lose their wires
+# and are routed incrementally, every other net keeping its wires unless the
+# router must clear a violation. A router run inside a session read from the
+# database itself crashed (signal 11) after the router finished. Every net whose
+# routing differs between the scratch session's input and output DEF is then
+# read back into this database, so every other object of the database stays as
+# it is. Rule markers left by a round send their nets to a further round, up to
+# three rounds.
 
 # Write a list of names, one a line
 proc eco_write_list {path names} {
@@ -260,9 +260,8 @@ proc eco_marker_nets {drc_path} {
   return [list $count [lsort -unique $names]]
 }
 
-# Route the named nets, and nets whose wires pass beside the cells listed in
-# near_file (when given); returns the markers left and writes label's reports
-proc eco_reroute {nets near_file label} {
+# Route the named nets; returns the markers left and writes label's reports
+proc eco_reroute {nets label} {
   global build_dir macro_lefs
   set block [ord::get_db_block]
   set reports [file join $build_dir reports]
@@ -276,18 +275,14 @@ proc eco_reroute {nets near_file label} {
     write_def $base.in.def
     write_guides $base.guides
     eco_write_list $base.route $route
-    set near ""
-    if {$round == 1} {
-      set near $near_file
-    }
     # A scratch session of the same inputs, script and iterations in this build is not run again
-    set iterations [expr {$round == 1 ? 10 : 24}]
-    set key [exec sha256sum $base.in.def $base.guides $base.route {*}[expr {$near eq "" ? {} : [list $near]}] \
+    set iterations 24
+    set key [exec sha256sum $base.in.def $base.guides $base.route \
       [file join flow imlay_frr_eco route_scratch.tcl] [file join flow scripts load.tcl] [file join flow scripts libraries.tcl] \
       [file join flow imlay_frr settings.tcl] [file join flow imlay_frr_eco settings.tcl] {*}$macro_lefs]
     set key "[regsub -all -line {\s+\S+$} $key {}] $iterations"
     set cached 0
-    if {[file exists $base.key] && [file exists $base.out.def] && [file exists $base.routed] && [file exists $base.drc]} {
+    if {[file exists $base.key] && [file exists $base.out.def] && [file exists $base.drc]} {
       set file [open $base.key]
       set cached [expr {[string trim [read $file]] eq $key}]
       close $file
@@ -295,9 +290,9 @@ proc eco_reroute {nets near_file label} {
     if {$cached} {
       puts "Round $round of $label: the scratch session's results of the same inputs are in $work, not run again"
     } else {
-      file delete $base.key $base.out.def $base.routed $base.drc $base.released
+      file delete $base.key $base.out.def $base.drc
       exec env ECO_IN_DEF=$base.in.def ECO_GUIDES=$base.guides ECO_ROUTE_LIST=$base.route \
-        ECO_NEAR_FILE=$near ECO_OUT=$base ECO_ITERATIONS=$iterations \
+        ECO_OUT=$base ECO_ITERATIONS=$iterations \
         openroad -exit -no_init -threads [ord::thread_count] [file join flow imlay_frr_eco route_scratch.tcl] \
         >@ stdout 2>@ stderr
       if {![file exists $base.drc]} {
@@ -305,14 +300,22 @@ proc eco_reroute {nets near_file label} {
       }
       eco_write_list $base.key [list $key]
     }
-    eco_splice $base.out.def $base.routed $base.check.def
-    lappend rerouted {*}[eco_read_list $base.routed]
-    if {$round == 1} {
-      file copy -force $base.released [file join $reports ${label}_released.txt]
+    # Read back every net whose routing changed
+    set before [dict get [eco_def_entries $base.in.def] nets]
+    set after [dict get [eco_def_entries $base.out.def] nets]
+    set changed {}
+    dict for {name text} $after {
+      if {![dict exists $before $name] || [eco_routing_words [dict get $before $name]] ne [eco_routing_words $text]} {
+        lappend changed $name
+      }
     }
+    eco_write_list $base.routed [lsort $changed]
+    eco_splice $base.out.def $base.routed $base.check.def
+    lappend rerouted {*}$changed
+    puts "Round $round of $label: [llength $route] nets listed, [llength $changed] nets changed by the router"
     lassign [eco_marker_nets $base.drc] markers names
     file copy -force $base.drc [file join $reports ${label}_drc.rpt]
-    puts "Round $round of $label: [llength [eco_read_list $base.routed]] nets routed, $markers rule markers"
+    puts "Round $round of $label: $markers rule markers"
     if {$markers == 0} {
       break
     }
