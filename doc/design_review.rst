@@ -237,7 +237,9 @@ that the change uses. Every fix is part of *Imlay-FRR specification* and
        leaves that clock the top's registers, and none goes on a counter
        RAM's early tap or a lane's H-tree leaf.
      - The clock report of the ECO'd top at SS and FF
-     - Open until the ECO'd top's clock report is run.
+     - Passes: the flow's clock report of the ECO'd top lists each new
+       register beside its leaf (SS 471.7 to 534.1 ps, insertion 573.4 ps,
+       skew 67.7 ps) in record *Drain ECO on the routed release 1.0 top*.
    * - D3
      - The fewest cells are plain flops. The scan-shift check compares the
        scan cells with the chain lengths, so 64 unscanned registers pass it
@@ -248,7 +250,8 @@ that the change uses. Every fix is part of *Imlay-FRR specification* and
        top's netlist that is not a scan flop.
      - Scan shift on the ECO'd top, and its failure on a netlist with one
        plain flop
-     - Open until scan shift runs on the ECO'd top.
+     - Passes: scan shift on the ECO'd top (``make eco-scan-shift``); the
+       planted plain flop fails it (``eco_scan_shift_plain_flop`` fault).
    * - D4
      - A sign-off configuration for the ECO that holds only the limits, the
        bumps, ``[frozen]`` and the goals names the design file of release
@@ -261,7 +264,10 @@ that the change uses. Every fix is part of *Imlay-FRR specification* and
        listing the patched RTL and bench, both modes, every crossing
        including the mask's, the lane views, and the scan and allow entries.
      - The ECO's whole sign-off run
-     - Open until the ECO's whole sign-off run.
+     - The whole run of ``imlay_frr-eco`` passed design, bench, mutants,
+       rtl, crossings and both modes' timing; it failed ``frozen``,
+       ``rebuilt`` and ``record`` (see record *Drain ECO on the routed release
+       1.0 top*), so the row stays open.
    * - D5
      - The ECO'd top's SDC, written over ``handoff/imlay_frr/``, makes the 1.0
        top's ``rebuilt`` check fail, and one top's generated clock and budget
@@ -271,7 +277,8 @@ that the change uses. Every fix is part of *Imlay-FRR specification* and
        entries in its own configuration, and the generated documents are
        named per design.
      - Whole runs of the 1.0 top and the ECO'd top in one ``make signoff``
-     - Open until both tops' whole runs in one ``make signoff``.
+     - Open: both tops' whole runs were made on one build, but not in one
+       ``make signoff``.
    * - D6
      - Port 9 is drained, and a second drain command moves the drain to port
        10. A ``DRAIN_LO`` read while that command is busy can sample the mask

@@ -28,6 +28,7 @@ imlay_frr-route, routed                extracted  +0.012      0          +0.003 
 imlay_frr-signoff, first whole run     sign-off   +0.012      0          +0.003    0         0      3,133
 imlay_frr-signoff, after the tree      CTS        +0.014      0          +0.010    \-        \-     3,098
 imlay_frr-signoff, global route        routing    +0.014      0          +0.012    0         \-     3,149
+imlay_frr-eco, drain ECO               sign-off   +0.020      0          +0.002    \-        0      3,216
 imlay_frr-signoff, routed              extracted  -0.007      -0.007     +0.004    0         0      3,149
 imlay_frr-closure                      sign-off   +0.011      0          +0.003    0         0      \-
 frr_lane-budgets, hold floor 0         CTS        \-          \-         \-        33        \-     \-
@@ -59,5 +60,5 @@ rebuilt lane, and the counter RAM trim*, *frr_lane memory clock lead on
 extracted wires* and *Clean build of both levels, and the boundary register
 swap* and *Clean build of both levels at f46e967, and the dummy-load leaf split* and
 *Release 1.0 build from an empty folder* and *Written views that depend on
-the run*. The sign-off row's hold figure is the worst over SS, TT and FF,
+the run* and *Drain ECO on the routed release 1.0 top*. The sign-off row's hold figure is the worst over SS, TT and FF,
 and those of the top's routing rows over SS and FF.

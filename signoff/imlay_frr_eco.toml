@@ -24,15 +24,14 @@ reason = "the mask changes only in a drain command or a core reset, and apb_clk 
 [frozen]
 start = "build/imlay_frr/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "the ECO takes out the filler cells and fills again after placing its own cells"
+# The ECO takes out the filler cells and fills again after placing its own
+# cells; frozen does not count fill as a change, so nothing is excepted.
 
 # The logic stage adds 346 cells (69 scan flops, 75 boundary gates, the mask's
 # multiplexers and read path, 18 buffers); the repair stage adds hold buffers.
 # The first estimate, 420, allowed 74 of them. A repair run on an earlier
 # route of the ECO added 77 for 40 endpoints, so the bound was raised to 440;
-# the repair run of record adds 64 for 31 endpoints. Fill is not counted
-# (frozen except).
+# the repair run of record adds 64 for 31 endpoints. Fill is not counted.
 [[goal]]
 figure = "cells_added"
 max = 440

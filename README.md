@@ -128,16 +128,21 @@ flow/imlay_frr_eco/ (`make eco-final`), signed off under `imlay_frr-eco`
 - The own checks take the ECO'd top (`make eco-own-checks`, with documents
   named per design), and scan shift fails on any plain flop.
 
-Open: the ECO's detailed route holds the untouched nets as special wires,
-so that only the touched nets (611) and those whose lower-layer wires pass
-beside a new cell (2,784) are routed again. On the routed top it ran its 24
-iterations down to 5 markers on M2 (one end-of-line, one metal spacing,
-three end-of-line keep-outs), and the session then crashed (signal 11, heap
-corruption) after the router finished and before the database was written.
-The stage now looks each held net's special wires up again before it
-destroys them; that change has not been run. The ECO'd top therefore has no
-final database, sign-off run or own-check run yet; D2 to D5 and D9 of the
-design review are open; release 1.1 is not declared.
+The ECO'd top is built (`make eco-final`: logic, incremental route, hold
+repair, final), with 410 cells added (346 logic, 64 hold buffers), 1,046 nets
+rerouted, none of release 1.0's cells moved or removed, setup +0.020 ns and
+hold +0.002 ns at sign-off, IR drop 1.176% and clock insertion 573.4 ps at SS
+(record *Drain ECO on the routed release 1.0 top*, runs/imlay_frr-eco.rst,
+working tree at commit 32d1cc7; doc/release-1.1.rst). Every own check passes
+on it (`make eco-own-checks`), and on the same build the lane and the release
+1.0 top passed whole sign-off runs.
+
+Open: the ECO's whole sign-off run passed 30 checks and failed `frozen` (an
+`except` that named fill), `rebuilt` (a committed SDC of an earlier route)
+and `record` (no row yet); the first two pass in a later `--only` run, and no
+whole run has passed since. No clean-checkout `make signoff` of all three, no
+`--release` or `--record` run; D9 of the design review has no bench run.
+Release 1.1 is not declared.
 
 ### RTL freeze
 
