@@ -78,19 +78,36 @@ sources-check: top-floorplan
 own-checks: scan-shift four-state
 
 # Every level from its RTL to GDS, then sign-off of each level and the project's own checks
-# The top's IR is run alone first: the IR sum across both levels, and its planted fault, read it.
-# The release 1.1 top follows in the same order under its own configuration.
+# The lane's run comes first, since both tops' IR sums read it. Each top's IR is run alone
+# before its whole run: the IR sum across both levels, and its planted fault, read it. The
+# release 1.0 and release 1.1 tops then go on side by side, each chain with its own log.
 # Each step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_LOGS = $(BUILD)/signoff/logs
 signoff: lane-views top-final
-	@status=0; \
-	$(MAKE) --no-print-directory sources-check || status=1; \
-	signoff run signoff/frr_lane.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory top-ir || status=1; \
-	signoff run signoff/imlay_frr.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-final || status=1; \
-	$(MAKE) --no-print-directory eco-top-ir || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: lane sign-off and the ECO's stages, logs in $(SIGNOFF_LOGS)"; \
+	( status=0; \
+	  $(MAKE) --no-print-directory sources-check || status=1; \
+	  signoff run signoff/frr_lane.toml -j $(SIGNOFF_CORES) || status=1; \
+	  exit $$status ) > $(SIGNOFF_LOGS)/lane.log 2>&1 & lane=$$!; \
+	$(MAKE) --no-print-directory eco-final > $(SIGNOFF_LOGS)/eco_stages.log 2>&1 & eco=$$!; \
+	status=0; \
+	wait $$lane || { status=1; echo "signoff: the lane's chain failed"; }; \
+	echo "signoff: both tops' sign-off"; \
+	( status=0; \
+	  $(MAKE) --no-print-directory top-ir || status=1; \
+	  signoff run signoff/imlay_frr.toml -j $(SIGNOFF_CORES) || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  exit $$status ) > $(SIGNOFF_LOGS)/top.log 2>&1 & top=$$!; \
+	wait $$eco || { status=1; echo "signoff: the ECO's stages failed"; }; \
+	( status=0; \
+	  $(MAKE) --no-print-directory eco-top-ir || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	  $(MAKE) --no-print-directory eco-own-checks || status=1; \
+	  exit $$status ) > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	wait $$top || { status=1; echo "signoff: the release 1.0 top's chain failed"; }; \
+	wait $$eco || { status=1; echo "signoff: the release 1.1 top's chain failed"; }; \
+	grep -h '^SIGNOFF \|^FAIL\|checks passed\|checks: failed\|^PASS [a-z-]*$$' \
+	  $(SIGNOFF_LOGS)/lane.log $(SIGNOFF_LOGS)/eco_stages.log $(SIGNOFF_LOGS)/top.log $(SIGNOFF_LOGS)/eco.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; fi; \
 	exit $$status

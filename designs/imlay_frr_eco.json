@@ -65,7 +65,7 @@
       "+test=long_counts",
       "+test=apb_reset_write,drain_apb_reset",
       "+test=apb_reset_read",
-      "+test=core_reset_write,drain_core_reset",
+      "+test=core_reset_write,drain_core_reset,drain_short_core_reset",
       "+test=core_reset_read,drain_core_reset_command",
       "+test=core_reset_live",
       "+test=liveness",

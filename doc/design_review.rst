@@ -225,7 +225,8 @@ that the change uses. Every fix is part of *Imlay-FRR specification* and
      - Core-reset-alone runs with port 9 drained, one with a one-cycle
        ``rst_n`` pulse and one with a long reset, checking ``DRAIN_VALID``,
        the mask words and the lanes' results before and after the new drain
-     - Passes in the bench run ``core_reset_write,drain_core_reset`` (a
+     - Passes in the bench run
+       ``core_reset_write,drain_core_reset,drain_short_core_reset`` (a
        one-cycle and a 40-cycle core reset with ports drained).
    * - D2
      - The mask's 64 registers behind a new clock gate on a frozen leaf are
@@ -338,9 +339,31 @@ that the change uses. Every fix is part of *Imlay-FRR specification* and
        and the mask words. Draining again is harmless, because a drain
        replaces the whole mask.
      - Core-reset-alone run with a short reset ending in the setup phase of a
-       drain command's write, checking ``STATUS`` against the mask words
-     - Open. No bench run ends a short core reset in the setup phase of a
-       drain command's write.
+       drain command's write and traffic in all four lanes, checking
+       ``STATUS``, the mask words and the lanes' results, then the
+       interface's drain sequence
+     - Passes in the bench run
+       ``core_reset_write,drain_core_reset,drain_short_core_reset``. With
+       ``rst_n`` low for 8 ``clk`` cycles and rising 0.96 ns before the
+       ``apb_clk`` edge that samples the setup phase, the drain is accepted
+       and reported failed, with the mask loaded and ``DRAIN_VALID`` at 1.
+       The core reset bit is 1 only in the write's access phase and the
+       cycle after it, so the bench's ``STATUS`` reads, which start one idle
+       cycle after the write, never show it. After a one-cycle reset the
+       drain is reported done. The drain sequence then finds the mask in
+       place at its first attempt, and every lane repairs the drained
+       ports. The interface said only that the reset shows in ``STATUS``
+       after the write, and that failed means a command cut short. Its
+       commands section and its table of the drain at resets now say that
+       such a command runs in full, can be reported failed, and that the
+       core reset bit need not be seen. No mutant of sign-off's draw is
+       caught by this case alone: the mutants check without it gave the
+       same 53 verdicts. The bench's count books restart when ``rst_n``
+       rises, yet after a one-cycle reset three results a lane still leave
+       and the counters' reset discards their events. This case restarts
+       its books once the core's reset has acted; the shared bench code
+       keeps the limit, which the long reset after D1's one-cycle pulse
+       hides.
    * - D10
      - Both releases give the same ``ID``. Release 1.0 takes opcode 4 as 0,
        with no effect and no error, so done keeps the last command's value

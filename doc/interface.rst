@@ -180,8 +180,11 @@ Commands
 Writing a nonzero opcode to ``COMMAND`` starts a command. ``STATUS.busy`` is 1
 from the cycle after the write until the command has finished and the
 handshake with the core has closed. It then returns to 0 with ``done`` set,
-or with ``failed`` set if a core reset cut the command short. Writing a new
-command clears ``done`` and ``failed``.
+or with ``failed`` set if the APB side saw a core reset while the command was
+busy. That is normally a reset that cut the command short. A command accepted
+just as a core reset under about two ``apb_clk`` cycles ends can run in full
+and still be reported failed (see "Resets"). Writing a new command clears
+``done`` and ``failed``.
 
 ============  ==================================================================
 Opcode        Action
@@ -583,11 +586,15 @@ after ``rst_n`` rises                     the core reset bit reads 1, which it
                                           about two ``apb_clk`` cycles. After a
                                           shorter one the command can be
                                           accepted. It then runs, and it can
-                                          still be reported failed when the
-                                          reset shows in ``STATUS`` only after
-                                          the write. ``DRAIN_VALID`` and the
-                                          mask words show whether the mask is
-                                          loaded.
+                                          still be reported failed, because
+                                          the APB side sees the reset only
+                                          after the write. The core reset bit
+                                          then reads 1 only in the write's
+                                          access phase and the cycle after
+                                          it, so a later ``STATUS`` read
+                                          need not show it. ``DRAIN_VALID``
+                                          and the mask words show whether the
+                                          mask is loaded.
 Read in the first APB cycle after         ``DRAIN_VALID`` reads 0, and
 ``rst_n`` rises                           ``DRAIN_LO`` and ``DRAIN_HI`` read 0,
                                           after a core reset longer than about

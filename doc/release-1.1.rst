@@ -77,7 +77,9 @@ Open
   and ``record`` (no row yet); the first two pass since (``--only``).
 - No clean-checkout ``make signoff`` of all three, no ``--release`` run on the
   lane and the ECO'd top, and no ``--record`` row for ``imlay_frr-eco``.
-- Review row D9 (a short core reset ending in a drain write's setup phase) has
-  no bench run.
-- Worst hold of the ECO'd top is +2 ps at FF; the flat run's worst hold inside
-  the top is +1.0 ps, a release 1.0 scan path whose margin was 6.7 ps.
+- Worst hold of the ECO'd top is +2 ps at FF. The flat run's worst hold
+  inside the top is +2.3 ps on a release 1.0 scan path whose margin was
+  6.7 ps, because the ECO's new wires beside the clock tap chain of
+  ``u_counters0``'s summing gate made its capture clock 5.2 ps later (record
+  *Drain ECO on the routed release 1.0 top*, section "Hold on a release 1.0
+  scan path").

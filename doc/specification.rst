@@ -713,9 +713,9 @@ The testbench is self-checking at the top level. It is written from this
 specification and *Imlay-FRR interface* by an author other than the RTL's, and
 it checks every result, count and register read against the project's Python
 reference model. It has at most 12 runs, under 40 s together. Release 1.1's
-bench adds seven drain tests and keeps 12 runs, because sign-off takes no
+bench adds eight drain tests and keeps 12 runs, because sign-off takes no
 more: a run can name several tests, each with its own bring-up, so seven of
-release 1.0's runs also carry a drain test (19 tests in 12 runs, about 16 s
+release 1.0's runs also carry drain tests (20 tests in 12 runs, about 16 s
 together). Every drain test also runs alone. One run is a
 sustained workload that measures the throughput of all four lanes and gives
 the switching activity for the power analysis. The longest run,

@@ -84,9 +84,78 @@ Clock insertion and skew are those of the flow's clock reports
 within 0.3 ps of the window of release 1.0's top registers (471.7 to 533.8
 ps), the latest at 534.1 ps. The own checks on the ECO'd top all passed:
 scan shift (every chain, with chain 34 grown to 813 flops), four-state, flat
-timing (worst hold inside the top +1.0 ps at FF, a release 1.0 scan path whose
-margin was 6.7 ps), clock report, budgets, cell figures, IR across levels and
-the boundary check.
+timing (worst hold inside the top +2.3 ps at FF, on a release 1.0 scan path
+whose margin was 6.7 ps), clock report, budgets, cell figures, IR across levels
+and the boundary check. An earlier route of the ECO, which held the untouched
+nets as special wires, had left +1.0 ps on a path of the same kind.
+
+Hold on a release 1.0 scan path
+-------------------------------
+
+The worst hold inside the top at FF runs from
+``u_liveness_monitor.u_status_sync.stage1[15]_reg/QN`` through two hold
+buffers to ``u_counters0.packets_sum[48]_reg/SI``. The same path was read in
+the flat run of both tops (``report_checks -path_delay min
+-format full_clock_expanded``, FF, functional mode):
+
+===================================================  ============  ===========
+Point                                                Release 1.0   ECO'd top
+===================================================  ============  ===========
+Data arrival at the scan input (ps)                  357.8         358.6
+Capture clock at ``packets_sum[48]_reg/CLK`` (ps)    359.6         364.8
+Load of ``clock_tap_gate_counters0_sum_gate`` (fF)   7.2           10.4
+Delay to the clock gate's ``GCLK`` (ps)              22.1          24.4
+Slack (ps)                                           6.7           2.3
+===================================================  ============  ===========
+
+The data path and its cells are unchanged, and the launch clock is 0.8 ps
+later. The capture clock is 5.2 ps later, because the clock tap chain that
+feeds ``u_counters0``'s summing clock gate gained coupling capacitance. Its
+last net grew from 4.9 to 8.1 fF in the FF SPEF, of which 3.2 fF couples to
+the ECO's new mask read nets (``eco_read_mask_28_net`` 2.3 fF,
+``eco_read_mask_17_net`` 0.9 fF) and 1.4 fF to two release 1.0 nets that
+gained ECO loads and were routed again (``_05311_``, ``_05313_``). The two
+nets before it gained 1.0 and 0.6 fF from the ECO's ``eco_lane_live_next``
+and ``eco_read_data`` nets. None of the tap chain's nets was routed again;
+the two gated nets after the clock gate were, at their pin access only, for
+0.1 ps.
+
+The tap chain runs through the west arm beside the command engine, where the
+ECO's logic stands, and the router put the new wires on the nearest free
+tracks at the kit's spacing, as release 1.0's router did for the chain's other
+neighbours (``net11006`` couples 2.8 fF to it in both builds). Keeping the
+ECO's wires a track away from release 1.0's clock nets would take a spacing
+rule on those nets, which their present neighbours break, so the router would
+move release 1.0 nets to meet it. The stages were left as they are; the hold
+target is met with 2.3 ps.
+
+Read-back check
+---------------
+
+The route stage reads each changed net from the router's DEF into the
+database and writes it out again, and stops if any net's routing words
+differ. ``make eco-splice-spoiled`` reads back one net of the first round
+(``_00011_``) three times from a copy of the router's DEF: as written, with
+the second point of its first path moved off the path's axis, and with its
+first ``VIA12`` swapped for ``VIA23``::
+
+    READ _00011_
+    Planted: net _00011_, "ROUTED M4 ( 29772 226428 ) ( 29868 * )" made "ROUTED M4 ( 29772 226428 ) ( 29868 226500 )"
+    STOPPED _00011_: eco_splice: 1 of 1 nets differ from build/eco/checks/splice_spoiled/point.def once read in, first _00011_
+    Planted: net _00011_, its first VIA12 made VIA23
+    STOPPED _00011_: eco_encode_wire: _00011_ has a via VIA23 of M2 and M3 on M1
+
+The swapped via first stopped the stage with a string error that named no net
+(``basic_string: construction from null is not valid``), so the reader now
+checks that each via joins the layer of its path. A point moved along its
+path's axis, or a via swapped for another of the same layers, is read back
+as written and passes this check, since the database then holds what the
+DEF says. Such a route is judged by sign-off's routing, DRC and LVS checks.
+The check itself failed once, as it must, with the reader of commit 32d1cc7,
+whose error message named no net (it printed the net on a line of its own
+before stopping)::
+
+    FAIL eco-splice-spoiled: the point plant stopped without naming its net
 
 .. image:: imlay_frr_eco_cells.png
 

@@ -12,11 +12,11 @@ ECO_ROUTED = $(addprefix $(ECO_TOP_DIR)/,6_final.v 6_final_SS.spef 6_final_FF.sp
 ECO_IR_FILES = $(foreach run,$(ECO_IR_TOP_SIGNOFF) $(IR_LANE_SIGNOFF),$(addprefix $(run)/,report.json ir/VDD.voltage.csv ir/VSS.voltage.csv))
 ECO_FOUR_STATE_SPOILED = $(ECO_CHECKS_OUT)/checks/four_state_spoiled
 ECO_OWN_CHECKS := eco-scan-shift eco-four-state eco-flat-timing eco-clock-report eco-budget-report \
-  eco-cell-figures eco-ir-levels eco-boundary-check
+  eco-cell-figures eco-ir-levels eco-boundary-check eco-splice-spoiled
 
 .PHONY: eco-own-checks eco-scan-shift eco-four-state eco-flat-timing eco-clock-report eco-budget-report
 .PHONY: eco-cell-figures eco-ir-levels eco-boundary-check eco-top-ir eco-ir-inputs eco-signoff-run
-.PHONY: eco-four-state-spoiled eco-scan-shift-plain-flop eco-boundary-check-spoiled
+.PHONY: eco-four-state-spoiled eco-scan-shift-plain-flop eco-boundary-check-spoiled eco-splice-spoiled
 
 # Stop with every missing input of an ECO target, since a top that is not there passes nothing
 # $(1) target, $(2) files
@@ -66,6 +66,32 @@ eco-four-state-spoiled: eco-src
 	  grep '^FAIL' $(ECO_FOUR_STATE_SPOILED)/check.log; echo "eco-four-state-spoiled: failed for another reason"; exit 1; \
 	fi
 
+# Read back one net of the route stage's first round from its router DEF as written,
+# then with a point moved off its path's axis and with a via swapped for one of other layers
+ECO_SPLICE_SPOILED = $(ECO_CHECKS_OUT)/checks/splice_spoiled
+ECO_ROUTE_WORK = $(ECO_TOP_DIR)/eco_route_work
+eco-splice-spoiled:
+	@$(call eco_need,eco-splice-spoiled,$(ECO_TOP_DIR)/eco_2_route.odb $(ECO_ROUTE_WORK)/round1.out.def $(ECO_ROUTE_WORK)/round1.routed)
+	@rm -rf $(ECO_SPLICE_SPOILED)
+	@mkdir -p $(ECO_SPLICE_SPOILED)
+	@for plant in none point via; do \
+	  log=$(ECO_SPLICE_SPOILED)/$$plant.log; \
+	  ECO_ROUTE_DB=$(ECO_TOP_DIR)/eco_2_route.odb ECO_ROUTE_WORK=$(ECO_ROUTE_WORK) SPOILED_DIR=$(ECO_SPLICE_SPOILED) \
+	    PLANT=$$plant openroad -exit -no_init -threads 1 scripts/eco_splice_spoiled.tcl > $$log 2>&1; \
+	  status=$$?; \
+	  grep -h '^Planted\|^STOPPED\|^READ\|^Error\|^eco_splice_spoiled' $$log; \
+	  if [ $$plant = none ]; then \
+	    if [ $$status -ne 0 ] || ! grep -q '^READ ' $$log; then \
+	      echo "FAIL eco-splice-spoiled: the router's DEF as written was not read back"; exit 1; \
+	    fi; \
+	  elif [ $$status -eq 0 ]; then \
+	    echo "FAIL eco-splice-spoiled: the $$plant plant was read back"; exit 1; \
+	  elif ! grep -Eq '^STOPPED ([^ ]+): .*\1' $$log; then \
+	    echo "FAIL eco-splice-spoiled: the $$plant plant stopped without naming its net"; exit 1; \
+	  fi; \
+	done
+	@echo "eco-splice-spoiled: both plants stopped the read-back, naming the net, and the DEF as written was read back"
+
 # One plain flop in the ECO'd top netlist
 eco-scan-shift-plain-flop:
 	@$(call eco_need,eco-scan-shift-plain-flop,$(ECO_TOP_DIR)/6_final.v $(ECO_TOP_DIR)/reports/scan_chains.txt)
@@ -114,4 +140,4 @@ eco-ir-levels:
 # Sign-off of the ECO'd top under its own configuration
 eco-signoff-run:
 	@$(call eco_need,eco-signoff-run,$(ECO_SIGNOFF_CONFIG))
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_ARGS)

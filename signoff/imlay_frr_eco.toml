@@ -28,13 +28,14 @@ keep = ["pins", "pin_order", "outline", "placement"]
 # cells; frozen does not count fill as a change, so nothing is excepted.
 
 # The logic stage adds 346 cells (69 scan flops, 75 boundary gates, the mask's
-# multiplexers and read path, 18 buffers); the repair stage adds hold buffers.
-# The first estimate, 420, allowed 74 of them. A repair run on an earlier
-# route of the ECO added 77 for 40 endpoints, so the bound was raised to 440;
-# the repair run of record adds 64 for 31 endpoints. Fill is not counted.
+# multiplexers and read path, 18 buffers), and the repair stage adds hold
+# buffers. The bound of 420 was set before any repair run: 346 logic cells
+# and 74 hold buffers, a little under three for each of the 26 endpoints that
+# the first routed ECO missed at FF, all on new scan and mask paths. Fill is
+# not counted.
 [[goal]]
 figure = "cells_added"
-max = 440
+max = 420
 
 [[goal]]
 figure = "cells_moved"

@@ -176,13 +176,29 @@ proc eco_encode_wire {net text} {
       error "eco_encode_wire: [$net getName] has $word in its routing, which this reader does not take"
     }
     set via [$tech findVia $word]
-    if {$via ne "NULL"} {
-      $encoder addTechVia $via
-    } else {
+    set tech_via [expr {$via ne "NULL"}]
+    if {!$tech_via} {
       set via [$block findVia $word]
       if {$via eq "NULL"} {
         error "eco_encode_wire: [$net getName] names a via $word that the database lacks"
       }
+    }
+
+    # Check that the via joins the path's layer, and go on from its other layer
+    # A via of other layers otherwise stopped the stage with a string error that
+    # named neither the net nor the via.
+    set bottom [$via getBottomLayer]
+    set top [$via getTopLayer]
+    if {$layer eq $bottom} {
+      set layer $top
+    } elseif {$layer eq $top} {
+      set layer $bottom
+    } else {
+      error "eco_encode_wire: [$net getName] has a via $word of [$bottom getName] and [$top getName] on [$layer getName]"
+    }
+    if {$tech_via} {
+      $encoder addTechVia $via
+    } else {
       $encoder addVia $via
     }
     incr i
@@ -229,17 +245,14 @@ proc eco_splice {def_path list_path check_path} {
   }
   write_def $check_path
   set written [dict get [eco_def_entries $check_path $wanted] nets]
-  set differ 0
+  set differ {}
   dict for {name text} $nets {
     if {![dict exists $written $name] || [eco_routing_words [dict get $written $name]] ne [eco_routing_words $text]} {
-      if {$differ == 0} {
-        puts "eco_splice: net $name differs from $def_path"
-      }
-      incr differ
+      lappend differ $name
     }
   }
-  if {$differ > 0} {
-    error "eco_splice: $differ of [dict size $nets] nets differ from $def_path once read in"
+  if {[llength $differ] > 0} {
+    error "eco_splice: [llength $differ] of [dict size $nets] nets differ from $def_path once read in, first [lindex $differ 0]"
   }
   puts "Read the wires of [dict size $nets] nets ($paths paths) from $def_path, each the same once written"
 }

@@ -93,10 +93,11 @@ Open:
   the top's on VDD (1.176% of 1.2%), and hold at FF inside the partition
   copies in the flat run (+4.3 ps).
 - Simulation probes of the drain work found release 1.0 behaviour that its
-  documents do not state, listed in *Imlay-FRR design review* (D9) and not
-  changed: a core reset shorter than about two `apb_clk` cycles that ends in
-  the setup phase of a command's write lets the command run while it is
-  reported failed; a write that completes on the edge where the APB
+  documents did not state, listed in *Imlay-FRR design review* (D9) and not
+  changed in the logic: a core reset shorter than about two `apb_clk` cycles
+  that ends in the setup phase of a command's write lets the command run
+  while it is reported failed (the interface now states this, and release
+  1.1's bench runs it for a drain command); a write that completes on the edge where the APB
   registers enter reset gets OKAY and is lost; a table write whose COMMAND
   write lands after an APB reset runs with `TW_LANES` reset to 0, writes no
   lane and reports done. Also, in the top's bench under Verilator 5.046,
@@ -115,7 +116,7 @@ flow/imlay_frr_eco/ (`make eco-final`), signed off under `imlay_frr-eco`
 (signoff/imlay_frr_eco.toml). Done and run so far:
 
 - The patched design's bench: `make eco-test` passes its 12 runs, which
-  carry release 1.0's tests and seven drain tests (19 tests). Sign-off's
+  carry release 1.0's tests and eight drain tests (20 tests). Sign-off's
   function checks on the patched design (design, bench, coverage and
   mutants, with a scratch configuration) passed: 29 of 30 and 20 of 20
   mutants caught, the survivor being the counter adder's long carry of
@@ -127,6 +128,13 @@ flow/imlay_frr_eco/ (`make eco-final`), signed off under `imlay_frr-eco`
   the resynthesized patched RTL, and `rtl`, `crossings` and `structure`.
 - The own checks take the ECO'd top (`make eco-own-checks`, with documents
   named per design), and scan shift fails on any plain flop.
+- The route stage's read-back of the router's wires stops, naming the net,
+  on a router DEF with one point moved off its path's axis or one via
+  swapped for a via of other layers (`make eco-splice-spoiled`, one of the
+  ECO's own checks).
+- Review row D9 has its bench case: a core reset of 8 or 1 `clk` cycles
+  that ends in the setup phase of a drain command's write, with traffic in
+  all four lanes, then the interface's drain sequence.
 
 The ECO'd top is built (`make eco-final`: logic, incremental route, hold
 repair, final), with 410 cells added (346 logic, 64 hold buffers), 1,046 nets
@@ -141,7 +149,8 @@ Open: the ECO's whole sign-off run passed 30 checks and failed `frozen` (an
 `except` that named fill), `rebuilt` (a committed SDC of an earlier route)
 and `record` (no row yet); the first two pass in a later `--only` run, and no
 whole run has passed since. No clean-checkout `make signoff` of all three, no
-`--release` or `--record` run; D9 of the design review has no bench run.
+`--release` or `--record` run. The ECO's `cells_added` goal is back at its
+first estimate of 420 (346 logic cells and 74 hold buffers).
 Release 1.1 is not declared.
 
 ### RTL freeze
@@ -201,7 +210,7 @@ floorplan and scan check (and that check failing on a spoiled database), and
 | `make unit-test` | Runs the counter adder alone on every carry boundary |
 | `make lane-final`, `make lane-views` | Lane flow to GDS, and its views for the top, one corner a session |
 | `make top-final` | Top flow to GDS, with the lane built first |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then `make own-checks`, and the same for the release 1.1 top (`make eco-top-ir`, `signoff run signoff/imlay_frr_eco.toml`, `make eco-own-checks`) |
+| `make signoff` | Both levels from a clean checkout to GDS and the lane's `signoff run`, with the release 1.1 top's stages (`make eco-final`) beside it; then side by side, the release 1.0 top (`make top-ir`, `signoff run`, `make own-checks`) and the release 1.1 top (`make eco-top-ir`, `signoff run signoff/imlay_frr_eco.toml`, `make eco-own-checks`), each chain logged in build/signoff/logs |
 | `make handoff` | Copies the views of the present builds into build/handoff with a manifest, and keeps the text views in handoff/ |
 | `make top-ir` | Sign-off's IR check of the top alone, with both IR runs' reports and voltage files copied into build/checks/ir_inputs for the IR sum |
 | `make own-checks` | Scan shift, four-state simulation, flat timing, clock report, partition budget report, cell figures, the IR sum across both levels and the lane boundary check |
