@@ -265,10 +265,10 @@ that the change uses. Every fix is part of *Imlay-FRR specification* and
        listing the patched RTL and bench, both modes, every crossing
        including the mask's, the lane views, and the scan and allow entries.
      - The ECO's whole sign-off run
-     - The whole run of ``imlay_frr-eco`` passed design, bench, mutants,
-       rtl, crossings and both modes' timing; it failed ``frozen``,
-       ``rebuilt`` and ``record`` (see record *Drain ECO on the routed release
-       1.0 top*), so the row stays open.
+     - Passes: the whole run of ``imlay_frr-eco`` in the clean-checkout
+       ``make signoff`` of commit 607313a gave SIGNOFF PASS with 32 checks,
+       ``frozen``, ``rebuilt`` and ``goals`` among them (record *Release 1.1
+       build from a clean checkout*).
    * - D5
      - The ECO'd top's SDC, written over ``handoff/imlay_frr/``, makes the 1.0
        top's ``rebuilt`` check fail, and one top's generated clock and budget
@@ -278,8 +278,10 @@ that the change uses. Every fix is part of *Imlay-FRR specification* and
        entries in its own configuration, and the generated documents are
        named per design.
      - Whole runs of the 1.0 top and the ECO'd top in one ``make signoff``
-     - Open: both tops' whole runs were made on one build, but not in one
-       ``make signoff``.
+     - Passes: one ``make signoff`` of commit 607313a ran the whole runs of
+       both tops side by side on one build, and each gave SIGNOFF PASS
+       with 32 checks, ``rebuilt`` and ``levels`` included (record
+       *Release 1.1 build from a clean checkout*).
    * - D6
      - Port 9 is drained, and a second drain command moves the drain to port
        10. A ``DRAIN_LO`` read while that command is busy can sample the mask
@@ -293,8 +295,9 @@ that the change uses. Every fix is part of *Imlay-FRR specification* and
        as a qualified crossing.
      - The ECO's crossings check with the mask listed, and bench reads of the
        mask after each drain command once busy reads 0
-     - The bench part passes in ``registers,drain_registers``. The
-       crossings check waits for the ECO's whole run.
+     - Passes: the bench part in ``registers,drain_registers``, and the
+       crossings check in the ECO's whole run of the clean-checkout
+       ``make signoff`` of commit 607313a, with the mask listed.
    * - D7
      - Opcode 5 has bit 2 set, which loads the mask in the dispatch cycle, and
        bits 1:0 at 1, which start a table write. Accepted, it would drain the

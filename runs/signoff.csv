@@ -26,3 +26,17 @@ imlay_frr,setup_slack_ns,0.022491
 imlay_frr,synth_cells,14849
 imlay_frr,timed_endpoints,27882
 imlay_frr,wire_length_um,331368
+imlay_frr-eco,bench_mheaders_per_s,4184
+imlay_frr-eco,cell_area_um2,3215.78
+imlay_frr-eco,core_area_um2,101546
+imlay_frr-eco,die_area_um2,102952
+imlay_frr-eco,excepted_endpoints,11020
+imlay_frr-eco,exceptions,30
+imlay_frr-eco,hold_slack_ns,0.002347
+imlay_frr-eco,max_delays_ns,8.191
+imlay_frr-eco,period_ns,0.941
+imlay_frr-eco,power_mw,217.023
+imlay_frr-eco,setup_slack_ns,0.020286
+imlay_frr-eco,synth_cells,15232
+imlay_frr-eco,timed_endpoints,28158
+imlay_frr-eco,wire_length_um,343709

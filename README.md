@@ -16,8 +16,17 @@ top logic with its counter RAMs in the west arm.
 
 ## Status
 
-Release 1.0.1 is the current release, commit cdf1859 (notes in
-doc/release-1.0.rst, section *Release 1.0.1*). On its clean build,
+Release 1.1 is the current release, the commit that adds its note (notes in
+doc/release-1.1.rst). It adds the administrative drain to release 1.0.1 as
+an ECO on the routed top, and is described in the section *Release 1.1*
+below. One `make signoff` from a clean checkout gave SIGNOFF PASS on the
+lane, the release 1.0 top and the release 1.1 top, with every own check
+passing on both tops, and `signoff run --release` passed on the lane and the
+release 1.1 top (record *Release 1.1 build from a clean checkout*).
+
+Release 1.0.1, commit cdf1859, stays buildable from this commit (notes in
+doc/release-1.0.rst, section *Release 1.0.1*), and the figures of this
+section and its table are its own. On its clean build,
 `make signoff` gave SIGNOFF PASS on both levels (lane 31 checks, top 32) with
 every own check passing, and `signoff run --release` passed on both
 levels. It is release 1.0 with one change: the final stage writes the
@@ -105,53 +114,42 @@ Open:
   expression is truncated to whole nanoseconds, so every access starts one
   falling edge later than the bench intends; no result depends on it.
 
-### Release 1.1, the administrative drain (in progress)
+### Release 1.1, the administrative drain
 
 Release 1.1 adds an administrative port drain as an ECO on the routed
 release 1.0 top (*Imlay-FRR specification*, section on the drain mask, and
-*Imlay-FRR interface*). Release 1.0's RTL, bench and flow stay as they are:
-the RTL and bench changes are eco/rtl.patch and eco/tb.patch, which
+*Imlay-FRR interface*). Release 1.0's RTL, bench and flow stay as they are.
+The RTL and bench changes are eco/rtl.patch and eco/tb.patch, which
 `make eco-src` applies to a copy, and the ECO is the scripted stages of
 flow/imlay_frr_eco/ (`make eco-final`), signed off under `imlay_frr-eco`
-(signoff/imlay_frr_eco.toml). Done and run so far:
+(signoff/imlay_frr_eco.toml). Its figures beside release 1.0's, with the run
+of each, are in doc/release-1.1.rst. In short, from the release build:
 
-- The patched design's bench: `make eco-test` passes its 12 runs, which
-  carry release 1.0's tests and eight drain tests (20 tests). Sign-off's
-  function checks on the patched design (design, bench, coverage and
-  mutants, with a scratch configuration) passed: 29 of 30 and 20 of 20
-  mutants caught, the survivor being the counter adder's long carry of
-  release 1.0.
-- The logic stage on the routed top adds 346 cells (69 scan flops, 75 gates
-  on the boundary branches of the live nets, the mask's multiplexers and
-  read path, 18 buffers) and changes the D input of 41 registers. On the
-  top's global-route database the patch passed sign-off's `equiv` against
-  the resynthesized patched RTL, and `rtl`, `crossings` and `structure`.
-- The own checks take the ECO'd top (`make eco-own-checks`, with documents
-  named per design), and scan shift fails on any plain flop.
-- The route stage's read-back of the router's wires stops, naming the net,
-  on a router DEF with one point moved off its path's axis or one via
-  swapped for a via of other layers (`make eco-splice-spoiled`, one of the
-  ECO's own checks).
-- Review row D9 has its bench case: a core reset of 8 or 1 `clk` cycles
-  that ends in the setup phase of a drain command's write, with traffic in
-  all four lanes, then the interface's drain sequence.
+| Figure | Limit | Release 1.0 top | Release 1.1 top |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 32 checks | PASS, 32 checks |
+| Setup, func SS | at least 0 | +0.022 ns | +0.020 ns |
+| Hold, func FF | at least 0 | +0.005 ns | +0.002 ns |
+| IR drop at the top, VDD | at most 1.2% | 1.176% | 1.176% |
+| Clock insertion and skew, SS | 595 ps, 100 ps | 569.9, 74.5 ps | 573.4, 76.6 ps |
+| Clock-pin slew, TT | at most 60 ps | 36.6 ps | 58.9 ps |
+| Cells added, moved, removed | at most 420, 0, 0 | \- | 410, 0, 0 |
+| Nets rerouted | \- | \- | 1,046 |
+| Mutants | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 
-The ECO'd top is built (`make eco-final`: logic, incremental route, hold
-repair, final), with 410 cells added (346 logic, 64 hold buffers), 1,046 nets
-rerouted, none of release 1.0's cells moved or removed, setup +0.020 ns and
-hold +0.002 ns at sign-off, IR drop 1.176% and clock insertion 573.4 ps at SS
-(record *Drain ECO on the routed release 1.0 top*, runs/imlay_frr-eco.rst,
-working tree at commit 32d1cc7; doc/release-1.1.rst). Every own check passes
-on it (`make eco-own-checks`), and on the same build the lane and the release
-1.0 top passed whole sign-off runs.
+The patched bench (`make eco-test`) passes its 12 runs, which carry release
+1.0's tests and eight drain tests (20 tests), among them the case of review
+row D9. The route stage's read-back of the router's wires stops, naming the
+net, on a router DEF with one point moved off its path's axis or one via
+swapped for a via of other layers (`make eco-splice-spoiled`, one of the
+ECO's own checks). The scan-shift check fails on any plain flop.
 
-Open: the ECO's whole sign-off run passed 30 checks and failed `frozen` (an
-`except` that named fill), `rebuilt` (a committed SDC of an earlier route)
-and `record` (no row yet); the first two pass in a later `--only` run, and no
-whole run has passed since. No clean-checkout `make signoff` of all three, no
-`--release` or `--record` run. The ECO's `cells_added` goal is back at its
-first estimate of 420 (346 logic cells and 74 hold buffers).
-Release 1.1 is not declared.
+Open for release 1.1 (each with its figure in doc/release-1.1.rst): the
+clock-pin slew margin at a new register (58.9 of 60 ps), the flat run's hold
+inside the top (+2.3 ps, on a release 1.0 scan path that had 6.7 ps, taken
+by coupling of new wires to a clock tap chain), the functional setup budget
+margin (+7.4 ps from +11.4 ps, not investigated), the bench's count books
+after a one-cycle core reset, and the surviving mutant of release 1.0.
 
 ### RTL freeze
 
