@@ -1,7 +1,10 @@
 Imlay-FRR release 1.1
 =====================
 
-Release 1.1 is the commit of this repository that adds this version of the note, and the README names it. It adds the administrative
+Release 1.1 is commit b9416cd of this repository, the commit that added
+this note; the README names it. The commit after it adds only the hand-off
+manifest that ``make handoff`` wrote on the release checkout at b9416cd, and
+names the release here and in the README. It adds the administrative
 drain to release 1.0.1 as an ECO on its routed top. The lane partition and
 release 1.0's RTL, bench and scripts are unchanged, and release 1.0.1 stays
 buildable from the same commit.
@@ -121,10 +124,15 @@ Building
 eco-final`` builds the ECO'd top on it in ``build/eco/imlay_frr``. ``make
 signoff`` builds both from a clean checkout, then signs off the lane, the
 release 1.0 top and the ECO'd top and runs the own checks on both tops. It
-took about four hours on 15 cores for this build. ``make eco-test`` runs the
+took four hours and 45 minutes on 15 cores for this build, in the two steps above. ``make eco-test`` runs the
 patched bench, and ``make handoff`` copies the views of the present build,
 with release 1.0's views in ``handoff/frr_lane/`` and ``handoff/imlay_frr/``
-and the ECO'd top's in ``handoff/imlay_frr_eco/``.
+and the ECO'd top's in ``handoff/imlay_frr_eco/``. The manifest of this
+release (``handoff/manifest.tsv``, commit b9416cd) lists 29 files. Against
+release 1.0.1's manifest, its release 1.0 netlists, LEF, Liberty and SDC
+views have the same SHA-256 sums. The GDS and SPEF files have new sums,
+because they carry the date they were written; the SPEF files differ only in
+that line, and the GDS layouts are identical by KLayout's comparison.
 
 Release 1.0.1 is rebuilt alone by ``make lane-views top-final`` at this
 commit, whose release 1.0 stages are those of release 1.0.1, or by ``make

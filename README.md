@@ -16,13 +16,16 @@ top logic with its counter RAMs in the west arm.
 
 ## Status
 
-Release 1.1 is the current release, the commit that adds its note (notes in
+Release 1.1 is the current release, commit b9416cd (notes in
 doc/release-1.1.rst). It adds the administrative drain to release 1.0.1 as
-an ECO on the routed top, and is described in the section *Release 1.1*
-below. One `make signoff` from a clean checkout gave SIGNOFF PASS on the
+an ECO on the routed top, and is described in the section *Release 1.1,
+the administrative drain* below. A clean-checkout build gave SIGNOFF PASS on the
 lane, the release 1.0 top and the release 1.1 top, with every own check
 passing on both tops, and `signoff run --release` passed on the lane and the
-release 1.1 top (record *Release 1.1 build from a clean checkout*).
+release 1.1 top. The release 1.0 stages were built from an empty folder at
+commit 4b822f2, and `make signoff` at the candidate 607313a, whose release
+1.0 inputs are the same, found them up to date and ran the rest (record
+*Release 1.1 build from a clean checkout*).
 
 Release 1.0.1, commit cdf1859, stays buildable from this commit (notes in
 doc/release-1.0.rst, section *Release 1.0.1*), and the figures of this
@@ -182,6 +185,8 @@ a report, a review finding or a failing test.
 - Hand-off views, with their manifest, from `make handoff` (handoff/ keeps
   the LEF, Liberty and SDC files).
 - Release 1.0: its notes, figures and open items in doc/release-1.0.rst.
+- Release 1.1: the drain ECO, signed off from a clean checkout, with its
+  notes, figures and open items in doc/release-1.1.rst.
 
 ## Using the repository
 
