@@ -13,9 +13,11 @@ include flow/lane.mk
 include flow/top.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/power.mk
 include tb/checks.mk
 include scripts/checks.mk
 include scripts/eco_checks.mk
+include scripts/power_checks.mk
 
 # The generated test inputs must match their generator
 vectors-check: vectors
@@ -37,6 +39,14 @@ eco-function: eco-src
 
 eco-mutants: eco-src
 	signoff run signoff/imlay_frr_eco.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_eco_mutants
+
+# The same on the twice-patched copy with the counter RAMs' clock gates
+.PHONY: power-function power-mutants
+power-function: power-src
+	signoff run signoff/imlay_frr_power.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_power
+
+power-mutants: power-src
+	signoff run signoff/imlay_frr_power.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_power_mutants
 
 # Constraints and taps on the placed lane and the synthesized top
 early: lane-gpl top-synth
@@ -60,7 +70,7 @@ floorplan-check-spoiled: lane-gpl
 	fi
 
 # Continuous integration
-ci: vectors-check model-test test unit-test function mutants eco-test eco-function eco-mutants lane-gpl floorplan-check floorplan-check-spoiled early
+ci: vectors-check model-test test unit-test function mutants eco-test eco-function eco-mutants power-test power-function power-mutants lane-gpl floorplan-check floorplan-check-spoiled early
 	@echo "ci: every step passed"
 
 # The top's bump array, written by its bumps stage, is kept in signoff/ as sign-off's power sources
@@ -78,14 +88,20 @@ sources-check: top-floorplan
 own-checks: scan-shift four-state
 
 # Every level from its RTL to GDS, then sign-off of each level and the project's own checks
-# The lane's run comes first, since both tops' IR sums read it. Each top's IR is run alone
+# The lane's run comes first, since every top's IR sum reads it. Each top's IR is run alone
 # before its whole run: the IR sum across both levels, and its planted fault, read it. The
-# release 1.0 and release 1.1 tops then go on side by side, each chain with its own log.
-# Each step runs even when an earlier one fails, and the target fails if any did.
+# release 1.0 top's chain starts once the lane is signed off. The release 1.2 stages start
+# from release 1.1's, so they are built after them and never by two makes at once. The
+# release 1.1 chain waits for the release 1.2 stages too, which keeps the peak of cores down,
+# and both chains then start together. Each chain logs on its own, each step runs even when
+# an earlier one fails, and the target fails if any did.
+# Peak cores: one routing stage (8 threads) beside one sign-off run while the ECO stages
+# build, then 3 x SIGNOFF_CORES while the three top chains run side by side (12 either way
+# with SIGNOFF_CORES=4).
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 signoff: lane-views top-final
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: lane sign-off and the ECO's stages, logs in $(SIGNOFF_LOGS)"; \
+	@echo "signoff: lane sign-off and the release 1.1 stages, logs in $(SIGNOFF_LOGS)"; \
 	( status=0; \
 	  $(MAKE) --no-print-directory sources-check || status=1; \
 	  signoff run signoff/frr_lane.toml -j $(SIGNOFF_CORES) || status=1; \
@@ -93,21 +109,31 @@ signoff: lane-views top-final
 	$(MAKE) --no-print-directory eco-final > $(SIGNOFF_LOGS)/eco_stages.log 2>&1 & eco=$$!; \
 	status=0; \
 	wait $$lane || { status=1; echo "signoff: the lane's chain failed"; }; \
-	echo "signoff: both tops' sign-off"; \
+	echo "signoff: the release 1.0 top's sign-off"; \
 	( status=0; \
 	  $(MAKE) --no-print-directory top-ir || status=1; \
 	  signoff run signoff/imlay_frr.toml -j $(SIGNOFF_CORES) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  exit $$status ) > $(SIGNOFF_LOGS)/top.log 2>&1 & top=$$!; \
-	wait $$eco || { status=1; echo "signoff: the ECO's stages failed"; }; \
+	wait $$eco || { status=1; echo "signoff: the release 1.1 stages failed"; }; \
+	echo "signoff: the release 1.2 stages"; \
+	$(MAKE) --no-print-directory power-final > $(SIGNOFF_LOGS)/power_stages.log 2>&1 \
+	  || { status=1; echo "signoff: the release 1.2 stages failed"; }; \
+	echo "signoff: the release 1.1 and 1.2 tops' sign-off"; \
 	( status=0; \
 	  $(MAKE) --no-print-directory eco-top-ir || status=1; \
 	  $(MAKE) --no-print-directory eco-signoff-run || status=1; \
 	  $(MAKE) --no-print-directory eco-own-checks || status=1; \
 	  exit $$status ) > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	( status=0; \
+	  $(MAKE) --no-print-directory power-top-ir || status=1; \
+	  $(MAKE) --no-print-directory power-signoff-run || status=1; \
+	  $(MAKE) --no-print-directory power-own-checks || status=1; \
+	  exit $$status ) > $(SIGNOFF_LOGS)/power.log 2>&1 & power=$$!; \
 	wait $$top || { status=1; echo "signoff: the release 1.0 top's chain failed"; }; \
 	wait $$eco || { status=1; echo "signoff: the release 1.1 top's chain failed"; }; \
+	wait $$power || { status=1; echo "signoff: the release 1.2 top's chain failed"; }; \
 	grep -h '^SIGNOFF \|^FAIL\|checks passed\|checks: failed\|^PASS [a-z-]*$$' \
-	  $(SIGNOFF_LOGS)/lane.log $(SIGNOFF_LOGS)/eco_stages.log $(SIGNOFF_LOGS)/top.log $(SIGNOFF_LOGS)/eco.log; \
+	  $(addprefix $(SIGNOFF_LOGS)/,lane.log eco_stages.log power_stages.log top.log eco.log power.log); \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; fi; \
 	exit $$status

@@ -128,6 +128,13 @@ Chains 8k to 8k + 7 run through lane k. Chains 32 to 35 hold the top's
 stitched after placement, so in the RTL ``scan_out`` is 0 and ``scan_in`` is
 unused.
 
+From release 1.2 the clocks of the top's counter RAMs are gated inside the top
+by the RAMs' read and write enables, which lowers the power of the workload.
+No port, register, mode or timing budget changes, so a design that takes
+release 1.1 takes release 1.2 as it is. ``scan_en`` is also the test enable
+of these gates, so while it is 1 every gate is open and the RAMs are clocked
+in every shift cycle, as in releases 1.0 and 1.1.
+
 Registers
 ---------
 

@@ -328,6 +328,33 @@ tree builder leaves wider is cut into runs, each with a buffer at the same
 level, because one such leaf over 79 um of the north channel broke the clock
 slew limit once routed.
 
+From release 1.2 the counter RAMs' clocks are gated. Each RAM's read clock
+(``rclk``) runs only in cycles with its read enable high, and its write clock
+(``wclk``) only in cycles with its write enable high. The read clock therefore
+runs for a repair event or a counter read, and the write clock for the write
+one cycle after an event. Releases 1.0 and 1.1 clock both pins in every
+cycle.
+
+================================================  ==================  ==========
+Gate (N = 0 to 3)                                 Enable              Drives
+================================================  ==================  ==========
+``u_counters<N>.u_packets.u_read_gate.u_icg``     ``read_enable``     ``rclk``
+``u_counters<N>.u_packets.u_write_gate.u_icg``    ``write_enable``    ``wclk``
+``u_counters<N>.u_bytes.u_read_gate.u_icg``       ``read_enable``     ``rclk``
+``u_counters<N>.u_bytes.u_write_gate.u_icg``      ``write_enable``    ``wclk``
+================================================  ==================  ==========
+
+Each of the 16 gates is an ``ICGx2_ASAP7_75t_L`` cell in a clock gate wrapper
+of its own (``frr_ram_clock_gate``) inside the RAM wrapper, and drives one
+``BUFx12f`` at the RAM's clock pin edge, which drives the one pin. The packet
+and byte RAMs of a lane have the same enables, yet each keeps its own two
+gates so that every gate stands at its own RAM. A gate takes its clock from
+its RAM's tap chain at the point that keeps the pin's lead on the top's flops
+within the budget below. The one buffer that drove both pins of a RAM in
+releases 1.0 and 1.1 is removed, and so is any chain buffer that then drives
+nothing. The layout may swap a gate or its pin-edge buffer for the cell's
+regular threshold twin, which has the same shape, to set the pin's lead.
+
 ==================================================  ============
 Budget                                              Limit
 ==================================================  ============
@@ -370,6 +397,11 @@ Every chain reaches ``scan_in`` and ``scan_out`` on the west edge.
 Register banks with an enable are clocked through ``ICGx*_ASAP7_75t_*``
 clock gates behind the project's clock-gate wrapper. Their SE pin is driven by
 ``scan_en``, so every gate is open during shift.
+
+The counter RAMs' 16 gates of release 1.2 have their SE pin on ``scan_en`` as
+well. With ``scan_en`` high every gate is open, so in ``shift`` each RAM is
+clocked on both pins in every cycle, as in releases 1.0 and 1.1. The RAMs are
+in no chain.
 
 Resets
 ------
@@ -576,6 +608,32 @@ Mesh                   M8 and M9 1.6 um every 5.4 um per rail
 Bumps                  Every sixth M9 strap, a 32.4 um step per rail, with VSS
                        half a step off VDD in both directions
 =====================  ======================================================
+
+Sign-off gives the power at TT over the bench's workload run. In release 1.1
+it is 217.0 mW (run ``imlay_frr-eco`` of the release 1.1 build, record
+*Counter RAM clock gating on the routed release 1.1 top*).
+
+=============  ===========  ======================================================
+Part           Power (mW)   Basis
+=============  ===========  ======================================================
+Lanes          152.27       Four times the 38.07 mW of the lane's own run
+Counter RAMs   58.79        45.74 mW on the clock pins by the RAM's view, 12.00
+                            mW from the 1.5 mW per RAM above, 1.05 mW leakage
+                            and other pins
+Top cells      5.96         Clock tree 2.66 mW, flops 1.87 mW, other logic
+                            1.42 mW
+=============  ===========  ======================================================
+
+The RAM's view charges 1.345 pJ on every edge of ``rclk`` and of ``wclk``,
+whatever ``ren_in`` and ``wen_in`` are. Release 1.2 gates both clocks by their
+enables (see "Clocking"). In the workload the enables are high in 7.0% of the
+cycles, so the RAMs' clock pins draw about 3.2 mW instead of 45.7 mW, and the
+release 1.2 total is estimated at 174 mW in the same record. The 12 mW added
+for the IR analysis does not change.
+
+Note that this saving is that of the view, whose clock energy does not depend
+on the enables. A compiled register file already draws less on a clock edge
+while it is not enabled, so the gates save less than this in silicon.
 
 Timing budgets
 --------------

@@ -1,22 +1,27 @@
 # Release 1.1 drain ECO
 
 ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+
+# Copy the release 1.0 sources to $(1) and apply the patches $(2) in their order
+# The copy is synchronized by content, so files the patches leave alone keep their dates.
+define patched_copy
+	@rm -rf $(1).new
+	@mkdir -p $(1).new $(1)
+	@cp -r rtl tb $(1).new/
+	@for patch in $(2); do \
+	  patch -p1 -s -d $(1).new < $$patch || { echo "$@: $$patch does not apply"; exit 1; }; \
+	done
+	@rsync -rc --delete $(1).new/ $(1)/
+	@rm -rf $(1).new
+	@echo "$@: $(1) holds the sources with $(notdir $(2))"
+endef
 
 .PHONY: eco-src
 
 # Copy the release 1.0 sources and apply the ECO's patches
-# The copy is synchronized by content, so files the patches leave alone keep their dates.
 eco-src:
-	@rm -rf $(ECO_SRC).new
-	@mkdir -p $(ECO_SRC).new $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_SRC).new < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
-	done
-	@rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/
-	@rm -rf $(ECO_SRC).new
-	@echo "eco-src: $(ECO_SRC) holds the sources with $(notdir $(ECO_PATCHES))"
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 # Bench of the patched copy, built and run by tb/bench.mk's recipe
 ECO_BENCH := BENCH_DIR=$(BUILD)/eco/bench BENCH_DESIGN=designs/imlay_frr_eco.json \
@@ -29,6 +34,27 @@ eco-bench: eco-src
 
 eco-test: eco-src
 	@$(MAKE) --no-print-directory test $(ECO_BENCH)
+
+# Release 1.2 power ECO: release 1.1's copy with the counter RAMs' clock gates
+POWER_SRC := $(BUILD)/power/src
+POWER_PATCHES := $(ECO_PATCHES) eco/ram_gating.patch
+
+.PHONY: power-src power-bench power-test
+
+power-src:
+	$(call patched_copy,$(POWER_SRC),$(POWER_PATCHES))
+
+# Bench of the twice-patched copy, with the gate wrapper, its cell model and the RAM clock checker
+POWER_BENCH_SOURCES := $(addprefix $(POWER_SRC)/,$(BENCH_RTL) rtl/common/frr_ram_clock_gate.sv \
+  $(BENCH_MODELS) rtl/sim/ICGx2_ASAP7_75t_L.v tb/imlay_frr_tb.sv) tests/ram_clock_checker.sv
+POWER_BENCH := BENCH_DIR=$(BUILD)/power/bench BENCH_DESIGN=designs/imlay_frr_power.json \
+  BENCH_SOURCES="$(POWER_BENCH_SOURCES)"
+
+power-bench: power-src
+	@$(MAKE) --no-print-directory bench $(POWER_BENCH)
+
+power-test: power-src
+	@$(MAKE) --no-print-directory test $(POWER_BENCH)
 
 # The ECO's build folder, beside release 1.0's levels
 ECO_BUILD := $(BUILD)/eco/imlay_frr

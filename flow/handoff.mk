@@ -4,7 +4,7 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_KEEP := handoff
 HANDOFF_KEEP_BYTES := 2097152
 # Sign-off keeps its reports under the repository's build link, whatever BUILD names.
-HANDOFF_SIGNOFF := build/signoff/frr_lane build/signoff/imlay_frr build/signoff/imlay_frr-eco
+HANDOFF_SIGNOFF := build/signoff/frr_lane build/signoff/imlay_frr build/signoff/imlay_frr-eco build/signoff/imlay_frr-power
 
 # List the lane views as copy:source:stage
 HANDOFF_LANE = \
@@ -40,14 +40,26 @@ HANDOFF_ECO = \
   imlay_frr_eco/imlay_frr_eco_func.sdc:$(ECO_BUILD)/6_final.sdc:6_final \
   imlay_frr_eco/imlay_frr_eco_shift.sdc:constraints/imlay_frr/shift.sdc:checkout
 
+# List the power ECO's top views, beside release 1.1's
+HANDOFF_POWER = \
+  imlay_frr_power/imlay_frr_power.gds:$(POWER_BUILD)/6_final.gds:6_gds \
+  imlay_frr_power/imlay_frr_power.v:$(POWER_BUILD)/6_final.v:6_final \
+  imlay_frr_power/imlay_frr_power_SS.spef:$(POWER_BUILD)/6_final_SS.spef:6_final \
+  imlay_frr_power/imlay_frr_power_TT.spef:$(POWER_BUILD)/6_final_TT.spef:6_final \
+  imlay_frr_power/imlay_frr_power_FF.spef:$(POWER_BUILD)/6_final_FF.spef:6_final \
+  imlay_frr_power/imlay_frr_power_func.sdc:$(POWER_BUILD)/6_final.sdc:6_final \
+  imlay_frr_power/imlay_frr_power_shift.sdc:constraints/imlay_frr/shift.sdc:checkout
+
 # Add the budget and clock reports
 HANDOFF_DOCS := \
   doc/budgets.rst:doc/budgets.rst:checkout \
   doc/clock_report.rst:doc/clock_report.rst:checkout \
   doc/budgets_eco.rst:doc/budgets_eco.rst:checkout \
-  doc/clock_report_eco.rst:doc/clock_report_eco.rst:checkout
+  doc/clock_report_eco.rst:doc/clock_report_eco.rst:checkout \
+  doc/budgets_power.rst:doc/budgets_power.rst:checkout \
+  doc/clock_report_power.rst:doc/clock_report_power.rst:checkout
 
-HANDOFF_VIEWS = $(HANDOFF_LANE) $(HANDOFF_TOP) $(HANDOFF_ECO) $(HANDOFF_DOCS)
+HANDOFF_VIEWS = $(HANDOFF_LANE) $(HANDOFF_TOP) $(HANDOFF_ECO) $(HANDOFF_POWER) $(HANDOFF_DOCS)
 
 # No stage writes the shift mode's constraints, so the constraints file itself is handed over.
 HANDOFF_NOTES := \

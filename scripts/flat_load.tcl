@@ -32,6 +32,14 @@ set variants {
       "routed top of release 1.0. The partition is that of release 1.0, which the ECO left unchanged."
     }
   }
+  power {
+    name imlay_frr-power
+    title "release 1.2"
+    about {
+      "This report covers the top of release 1.2 (``imlay_frr-power``), which the power ECO made from the"
+      "routed top of release 1.1 by gating the counter RAMs' clocks. The partition is that of release 1.0."
+    }
+  }
 }
 set sdc_file [setting SDC [file join constraints $design $mode.sdc]]
 

@@ -1,0 +1,128 @@
+# The counter RAM clock gating on the routed release 1.1 top, with the same limits and bump array
+# The modes, crossings, scan and macros are shared with release 1.0's configuration.
+include = ["signoff/imlay_frr.limits.toml", "signoff/imlay_frr.bumps.toml", "signoff/imlay_frr.common.toml"]
+name = "imlay_frr-power"
+design = "designs/imlay_frr_power.json"
+
+[files]
+synth = "build/power/imlay_frr/1_synth.v"
+odb = "build/power/imlay_frr/6_final.odb"
+gds = "build/power/imlay_frr/6_final.gds"
+
+# The drain's crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["drain_valid_reg"]
+reason = "the drain's valid flag crosses to apb_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["drain_mask[*]_reg"]
+reason = "the mask changes only in a drain command or a core reset, and apb_clk reads it only while the synchronized valid flag is set, which both clear or set first"
+
+# Release 1.1's routed top, less the chain buffers that the gates replace
+[frozen]
+start = "build/eco/imlay_frr/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement"]
+except = [
+  "clock_tap_ram_counters0_u_bytes_3",
+  "clock_tap_ram_counters0_u_bytes_4",
+  "clock_tap_ram_counters0_u_packets_4",
+  "clock_tap_ram_counters0_u_packets_5",
+  "clock_tap_ram_counters1_u_bytes_4",
+  "clock_tap_ram_counters1_u_bytes_5",
+  "clock_tap_ram_counters1_u_packets_4",
+  "clock_tap_ram_counters1_u_packets_5",
+  "clock_tap_ram_counters2_u_bytes_2",
+  "clock_tap_ram_counters2_u_bytes_3",
+  "clock_tap_ram_counters2_u_packets_2",
+  "clock_tap_ram_counters2_u_packets_3",
+  "clock_tap_ram_counters3_u_bytes_3",
+  "clock_tap_ram_counters3_u_bytes_4",
+  "clock_tap_ram_counters3_u_packets_3",
+  "clock_tap_ram_counters3_u_packets_4",
+]
+reason = "each counter RAM's pin-edge buffer, which drove both its clock pins, and the chain buffer ahead of it are removed, because the RAM's read and write clock gates take the clock one buffer earlier and drive a pin-edge buffer each"
+
+[[goal]]
+figure = "power_mw"
+max = 195
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 16
+
+# The bound was set before the first routed run: 16 gates, 16 pin-edge
+# buffers, up to 6 leaf buffers for release 1.1's registers, and 24 hold
+# buffers (four RAM inputs under 15 ps of FF hold in release 1.1 at three
+# buffers each, and four endpoints beside the counter blocks' tap chains at
+# three each). Fill is not counted.
+[[goal]]
+figure = "cells_added"
+max = 62
+
+# Hand-off views kept in the repository (make handoff), against the ones just built
+[[rebuilt]]
+committed = "handoff/imlay_frr_power/imlay_frr_power_func.sdc"
+built = "build/power/imlay_frr/6_final.sdc"
+
+# The locked bench with a checker of each RAM clock's edges against its enables
+# A gate's enable can be wrong with every result right, so only this bench
+# kills such mutants.
+[[extra_bench]]
+top = "imlay_frr_tb"
+files = ["build/power/src/tb/imlay_frr_tb.sv", "tests/ram_clock_checker.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload",
+  "+test=repair,drain_broadcast",
+  "+test=counters,drain_counters",
+  "+test=carry,drain_liveness",
+  "+test=long_counts",
+  "+test=apb_reset_write,drain_apb_reset",
+  "+test=apb_reset_read",
+  "+test=core_reset_write,drain_core_reset,drain_short_core_reset",
+  "+test=core_reset_read,drain_core_reset_command",
+  "+test=core_reset_live",
+  "+test=liveness",
+  "+test=registers,drain_registers",
+]
+
+# Planted faults for the project's own checks on the release 1.2 top
+[[fault]]
+name = "power_four_state_drain_mask"
+patch = "tests/faults/eco_drain_mask_no_reset.patch"
+command = "make power-src && root=$PWD && cd build/power/src && env RTL_DIR=rtl BENCH=tb/four_state_tb.sv SIM_DIR=$root/build/power/checks/four_state $root/scripts/four_state.sh rtl"
+says = "FAIL four-state"
+
+[[fault]]
+name = "power_flat_timing_lane_inputs"
+patch = "tests/faults/top_lane_input_delay.patch"
+command = "env TOP_DIR=build/power/imlay_frr TOP_VARIANT=power OUT_DIR=build/power/flat CORNER=SS MODE=func sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl"
+says = "FAIL flat_timing: func at SS, setup"
+needs = ["build/power/imlay_frr/6_final.v", "build/power/imlay_frr/6_final_SS.spef", "build/frr_lane/6_final.v", "build/frr_lane/6_final_SS.spef"]
+
+[[fault]]
+name = "power_budget_report_lane_inputs"
+patch = "tests/faults/lane_input_budget.patch"
+command = "env TOP_DIR=build/power/imlay_frr TOP_VARIANT=power OUT_DIR=build/power/budgets CORNER=SS MODE=func sta -no_init -no_splash -threads 2 -exit scripts/budget_report.tcl"
+says = "FAIL budget_report"
+needs = ["build/power/imlay_frr/6_final.v", "build/power/imlay_frr/6_final_SS.spef", "build/frr_lane/6_final.v", "build/frr_lane/6_final_SS.spef"]
+
+[[fault]]
+name = "power_boundary_live_bit_crossed"
+build = '''sed -i '/^ frr_lane u_lane0 (/,/);/s/\\lane_live\[5\] ,/\\lane_live[197] ,/' build/power/imlay_frr/6_final.v'''
+command = "env NETLIST=build/power/imlay_frr/6_final.v sta -no_init -no_splash -threads 2 -exit scripts/boundary_check.tcl"
+says = "FAIL boundary_check"
+needs = ["build/power/imlay_frr/6_final.v"]
+
+[[fault]]
+name = "power_scan_shift_plain_flop"
+build = "python3 scripts/spoil_scan_flop.py build/power/imlay_frr/6_final.v build/power/imlay_frr/6_final.v"
+command = "env TOP_DIR=build/power/imlay_frr LANE_DIR=build/frr_lane SIM_DIR=build/power/checks/scan_shift_imlay_frr python3 scripts/scan_shift.py imlay_frr"
+says = "FAIL scan-shift: the top netlist has 1 flop that is no scan flop"
+needs = ["build/power/imlay_frr/6_final.v", "build/power/imlay_frr/reports/scan_chains.txt", "build/frr_lane/6_final.v", "build/frr_lane/reports/scan_chains.txt"]
