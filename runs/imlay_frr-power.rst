@@ -264,14 +264,14 @@ extracted release 1.1 top, 21 leaf nets carry new registers, all driven by
 BUFx12f cells, and two of them are over the 45 ps slew to which the flow
 trims the top's tap chains at SS:
 
-================================================  ==========  ============  =====================================
-Leaf                                              Loads (new) Slew SS, TT   Cause
-================================================  ==========  ============  =====================================
-``clkbuf_leaf_18_clock_tap_lane0_split1_out``     21 (4)      64.8, 58.9    ``drain_mask[38,40,41,43]`` 37 to 46
-                                                                            um west of the driver, span 48.1 um
-``clknet_leaf_8_clock_tap_lane0``                 28 (4)      49.8, 42.7    ``drain_mask[59..62]`` about 33 um
-                                                                            east of the driver
-================================================  ==========  ============  =====================================
+================================================  ===========  ============  =====================================
+Leaf                                              Loads (new)  Slew SS, TT   Cause
+================================================  ===========  ============  =====================================
+``clkbuf_leaf_18_clock_tap_lane0_split1_out``     21 (4)       64.8, 58.9    ``drain_mask[38,40,41,43]`` 37 to 46
+                                                                             um west of the driver, span 48.1 um
+``clknet_leaf_8_clock_tap_lane0``                 28 (4)       49.8, 42.7    ``drain_mask[59..62]`` about 33 um
+                                                                             east of the driver
+================================================  ===========  ============  =====================================
 
 The nearby leaves with drive to spare clock their registers 28 to 50 ps
 earlier, which would take hold from the moved registers' scan links, and one
