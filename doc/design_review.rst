@@ -9,8 +9,9 @@ kept. Findings R1 to R11 came from that review and R12 to R17 from a second
 reading of the fixed plan. D1 to D5 are the findings of the review of the
 drain of release 1.1, made before its design work. D6 to D10 came from a
 reading of its RTL change and from a simulation of the command handshake
-that the change uses. Every fix is part of *Imlay-FRR specification* and
-*Imlay-FRR interface*.
+that the change uses. P1 to P3 are the findings of the review of release
+1.2's clock gating of the counter RAMs, made before its layout work. Every
+fix is part of *Imlay-FRR specification* and *Imlay-FRR interface*.
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +380,49 @@ that the change uses. Every fix is part of *Imlay-FRR specification* and
      - Register map case of release 1.1's bench, reading ``DRAIN_LO`` and
        ``DRAIN_HI`` without ``apb_slverr`` and refusing writes to them
      - Passes in the bench run ``registers,drain_registers``.
+   * - P1
+     - ``frr_clock_gate`` is an ICGx1. Driving a RAM clock pin (25 fF and a
+       short wire) it gives 357 to 385 ps of rise transition at SS and 220
+       to 237 ps at TT, so all 16 gated pins fail the 60 ps clock-pin slew
+       at TT, the view's 227 ps maximum transition and the flow's 60 ps RAM
+       pin limit at SS.
+     - Serious
+     - The RAM gates have a wrapper of their own (``frr_ram_clock_gate``,
+       an ICGx2), and each gate drives one BUFx12f at its RAM's pin edge.
+     - Slew of every RAM clock pin in the whole run and the clock report
+     - Open until the release build. The second routed run (built at
+       dc230b7) gives 25.7 to 32.1 ps at the 16 RAM pins at SS, and the
+       whole run's worst clock-pin slew is in *Counter RAM clock gating on
+       the routed release 1.1 top*.
+   * - P2
+     - No point of a RAM's tap chain is early enough for an ICGx1: the pins
+       must arrive at 465 to 475 ps at SS, the gate adds about 185 ps, so
+       its clock pin needs about 280 ps, while the earliest point after a
+       chain's first buffer is about 310 ps, a lead of about 13 ps. ICGx1
+       also slows 2.3 times from FF to SS against 1.75 for the chains, so a
+       point holding 36 ps at SS gives about 50 ps at FF, and FF skew rises
+       from 58 to about 83 ps.
+     - Serious
+     - With a BUFx12f behind it, an ICGx2 adds about 20 ps at SS. The gates
+       take the clock one chain buffer before the old pin-edge buffer, each
+       RAM's gates stand at a set fraction of the way to the pin edge, and a
+       trim stage on the extracted wires gives a gate or its buffer its
+       regular threshold twin where a pin leads by more than 40 ps.
+     - Clock report of the release 1.2 top at SS and FF
+     - Open until the release build. The second routed run's leads are
+       31.8 to 38.7 ps at SS.
+   * - P3
+     - With a gate of about 70 ps, the pin-edge buffer's old net and one to
+       three chain buffers ahead of it drive nothing, and under a goal of no
+       cell removed eight dead chain tails switch every cycle.
+     - Minor
+     - The gate stage removes each RAM's pin-edge buffer and the chain
+       buffer ahead of it (16 cells), listed under ``except`` in
+       ``[frozen]``, and ``cells_removed`` is bound by 16.
+     - The release 1.2 whole run (``frozen``, ``goals``) and the final
+       netlist with no cell that drives nothing
+     - Open until the release build. The first routed run's ``frozen``
+       passed with 16 cells removed.
 
 Two points were noted without being faults. The multiplier stage was estimated
 at about 840 ps of the 941 ps period in LVT, which is tight once scan flops and

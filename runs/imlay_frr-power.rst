@@ -375,3 +375,90 @@ moves the gates of the four RAMs with a late pin toward their pin edge
 ``u_counters0.u_bytes``, ``u_counters2.u_packets`` and
 ``u_counters2.u_bytes``), where the estimate gives 42 to 46 ps, for the trim
 to bring back.
+
+Second routed run
+-----------------
+
+The second run was built at commit dc230b7 with the gates of the four late
+RAMs moved toward their pin edges and the trim stage after repair. The gate
+stage added 34 cells (16 gates, 16 pin-edge buffers and 2 leaf buffers),
+routing took 1,550 s with no rule marker left, and repair found 27 endpoints
+under its 5 ps margin at FF and added 26 buffers. The trim stage
+(``reports/power_trim.txt``) gave 15 of the 32 cells their regular
+threshold twins::
+
+  pin                                    before    after  swapped
+  u_counters0.u_packets.u_macro/rclk       47.7     36.9  u_counters0.u_packets.u_read_gate.u_icg
+  u_counters0.u_bytes.u_macro/rclk         44.9     37.2  clock_ram_counters0_u_bytes_rclk
+  u_counters2.u_bytes.u_macro/wclk         38.7     38.7
+  u_counters3.u_packets.u_macro/wclk       45.4     33.5  u_counters3.u_packets.u_write_gate.u_icg
+  register mean 508.1 ps at SS; 15 cells swapped; lead range 30 to 40 ps
+
+The final clock report's section on the gates (``reports/6_final_clock_SS.txt``
+and ``_FF.txt``, written by ``flow/imlay_frr_power/clock_report.tcl``)::
+
+  16 gates; top registers mean 508.1 ps; RAM pin leads 31.8 to 38.7 ps; worst RAM pin slew 32.1 ps
+  16 gates; top registers mean 318.9 ps; RAM pin leads 22.1 to 29.3 ps; worst RAM pin slew 17.1 ps
+
+The first line is SS and the second FF. Every RAM pin's lead is within 30 to
+40 ps at SS and under the 40 ps RAM offset at FF (release 1.1: 38.0 to 41.0
+and 24.3 to 30.3 ps). The gates' own clock pins are slower: the chain
+buffers that now drive the long wire to the gates give 27 to 72 ps of slew
+there at SS (72.4 ps at both gates of ``u_counters0.u_bytes``, whose gates
+stand at the pin edge), above the 45 ps to which the flow trims the top's
+tap chains. Sign-off's clock checks pass; the figure is listed as open.
+
+Every cell of the final netlist that drives nothing is one of the tree
+builder's dummy loads (``clkload*``), the same 145 cells as in release 1.1,
+read from both final databases with a short OpenROAD script; no chain buffer
+is left driving nothing.
+
+.. image:: imlay_frr_power_routed.png
+   :alt: Routed release 1.2 top of the second run
+
+The picture is the routed top of the second run (``imlay_frr_routed.png``
+of its final stage). The gates and their buffers stand in the counter
+blocks of the west arm, too small to tell apart at this scale.
+
+The sign-off run of the second run's layout (``signoff run
+signoff/imlay_frr_power.toml -j 8``)::
+
+  PASS  frozen       5 of 5 items passed, 108 s
+  PASS  power        4 of 4 items passed, 408 s
+  PASS  goals        6 of 6 items passed, 0 s
+  figures: ... power_mw=174.22 period_ns=0.941 setup_slack_ns=0.020231 hold_slack_ns=0.00241 ...
+  SIGNOFF FAIL imlay_frr-power (not signed off): 32 passed; failed: record; not applicable: antenna
+
+``record`` waits for the release build's recorded row. Cells added 60 of
+the 62 allowed (34 by the gate stage, 26 by repair), 16 removed, none moved
+or resized among release 1.1's, 180 nets rerouted, IR drop 0.736%, clock
+skew 62.1 ps, worst clock-pin slew 38.3 ps at TT, mutants 29 of 30 (control
+20 of 20; the survivor is release 1.0's counter adder bit).
+
+The project's own checks on it (``make power-top-ir power-own-checks``)
+passed but for the clock report, which times the two netlists flat::
+
+  FAIL clock_report: 3 figures miss their limits: SS: u_counters2.u_bytes.u_macro/rclk lead 29.9 ps outside 30 to 40; SS: u_counters2.u_packets.u_macro/rclk lead 29.2 ps outside 30 to 40; SS: u_counters2.u_packets.u_macro/wclk lead 29.7 ps outside 30 to 40
+
+The RAM pins arrive at the same times in the flat run as in the trim stage
+(476.3 ps for ``u_counters2.u_packets.u_macro/rclk`` in both), but the flat
+run's mean of the top's registers on ``clk`` is 505.5 ps against 508.1 ps in
+the stage, which times the partitions by their views. In release 1.1 the two
+reports differed by the same 2.6 ps (38.0 to 41.0 against 35.4 to 38.5 ps).
+The trim took the three pins from 41.1, 41.6 and 43.3 ps to 31.8, 32.3 and
+32.4 ps by its own mean. Judged by the flat mean, ``u_counters2.u_packets``
+would have kept both pins unswapped (38.5 and 39.0 ps), but
+``u_counters2.u_bytes/rclk`` reads 40.7 ps unswapped and 29.8 ps with its
+buffer's twin, so the threshold swaps alone cannot place it. The next run
+must take the trim's mean from the flat run, or a window shifted by the
+measured difference, and move that RAM's gates by a smaller step. The miss
+stands in ``signoff/pending``.
+
+Other own-check figures: flat worst setup inside the top 32.3 ps at SS and
+hold 2.4 ps at FF (release 1.1: 32.2 and 2.3 ps), least functional setup
+budget margin +8.4 ps at ``u_lane0`` ``out_data[618]`` (release 1.1: +7.4
+ps), IR summed across levels and the boundary check passing.
+
+Not done in this record: a build from a clean checkout, ``--release`` and
+``--record``, and ``make signoff``'s new three-top recipe, which has not run
+end to end.

@@ -17,7 +17,10 @@ top logic with its counter RAMs in the west arm.
 ## Status
 
 Release 1.1 is the current release, commit b9416cd (notes in
-doc/release-1.1.rst). It adds the administrative drain to release 1.0.1 as
+doc/release-1.1.rst). Release 1.2, which gates the counter RAMs' clocks as a
+power ECO on the routed release 1.1 top, is built on a development build but
+not declared; its state is in the section *Release 1.2, counter RAM clock
+gating (not released)* below. It adds the administrative drain to release 1.0.1 as
 an ECO on the routed top, and is described in the section *Release 1.1,
 the administrative drain* below. A clean-checkout build gave SIGNOFF PASS on the
 lane, the release 1.0 top and the release 1.1 top, with every own check
@@ -153,6 +156,57 @@ inside the top (+2.3 ps, on a release 1.0 scan path that had 6.7 ps, taken
 by coupling of new wires to a clock tap chain), the functional setup budget
 margin (+7.4 ps from +11.4 ps, not investigated), the bench's count books
 after a one-cycle core reset, and the surviving mutant of release 1.0.
+
+### Release 1.2, counter RAM clock gating (not released)
+
+Release 1.2 gates each counter RAM's read clock with its read enable and its
+write clock with its write enable (*Imlay-FRR specification*, sections on
+clocking and power), as an ECO on the routed release 1.1 top. The RTL change
+is eco/ram_gating.patch, which `make power-src` applies after release 1.1's
+patches to a copy of its own, and the layout is the scripted stages of
+flow/imlay_frr_power/ (`make power-final`: gates with the re-hang of release
+1.1's registers, route and repair by release 1.1's stages, a trim of the
+gates' threshold flavour on the extracted wires, then the final stage),
+signed off under `imlay_frr-power` (signoff/imlay_frr_power.toml). The bench
+of the copy (`make power-test`) is release 1.1's locked bench with
+tests/ram_clock_checker.sv bound in, which counts each RAM clock's edges
+against its enable; sign-off runs it as an extra bench for coverage and
+mutants. Release 1.0.1 and 1.1 still build as they were (`make eco-final`
+leaves the release 1.1 copy byte-equal).
+
+The figures below come from the second routed run of the development build,
+built at commit dc230b7 on a copy of the release 1.1 build folder (release
+1.0.1 and 1.1 stages from commit 607313a), record *Counter RAM clock gating
+on the routed release 1.1 top*. That run is not a clean-checkout build, so
+release 1.2 is not signed off.
+
+| Figure | Limit or goal | Release 1.1 top | Release 1.2 development run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 32 checks | FAIL: 32 passed, `record` failed (no row until the release run) |
+| Power, workload at TT | at most 195 mW | 217.02 mW | 174.22 mW |
+| Setup, func SS | at least 0 | +0.020 ns | +0.020 ns |
+| Hold, func FF | at least 0 | +0.002 ns | +0.002 ns |
+| Flat setup and FF hold inside the top | at least 0 | 32.2, 2.3 ps | 32.3, 2.4 ps |
+| Least functional setup budget margin | at least 0 | +7.4 ps | +8.4 ps (`u_lane0` `out_data[618]`) |
+| RAM clock lead, flow's report | 30 to 40 ps at SS | 38.0 to 41.0 ps | 31.8 to 38.7 ps (FF 22.1 to 29.3) |
+| RAM clock lead, own clock report (flat) | 30 to 40 ps at SS | 35.4 to 38.5 ps | 29.2 to 36.1 ps, three pins below 30 |
+| Clock-pin slew, TT | at most 60 ps | 58.9 ps | 38.3 ps |
+| Cells added, moved, removed | at most 62, 0, 16 | \- | 60, 0, 16 |
+| Mutants, all and control | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+
+Own checks on that run: scan shift, four-state, flat timing, the gate
+section of the clock report, the budget report, cell figures, IR levels and
+the boundary check pass; the clock report fails on the three leads above.
+
+Open for release 1.2, each in signoff/pending or the record: the three
+`u_counters2` RAM pins whose flat lead is 29.2 to 29.9 ps (the trim stage
+judges leads against a mean read with the partitions' views, 2.6 ps later
+than the flat run's, and its threshold swaps move a pin by 8 or 11.6 ps, too
+coarse for `u_counters2.u_bytes/rclk`), the slew at the gates' own clock
+pins (up to 72.4 ps at SS, above the 45 ps to which the flow trims tap
+chains; sign-off's clock checks pass), the release build from a clean
+checkout with `make signoff`, `--release` and `--record`, the release note
+doc/release-1.2.rst, and the release 1.1 items that release 1.2 carries.
 
 ### RTL freeze
 
