@@ -171,8 +171,8 @@ signed off under `imlay_frr-power` (signoff/imlay_frr_power.toml). The bench
 of the copy (`make power-test`) is release 1.1's locked bench with
 tests/ram_clock_checker.sv bound in, which counts each RAM clock's edges
 against its enable; sign-off runs it as an extra bench for coverage and
-mutants. Release 1.0.1 and 1.1 still build as they were (`make eco-final`
-leaves the release 1.1 copy byte-equal).
+mutants. Release 1.0.1 and 1.1 still build as they were: the patch list of
+release 1.1 is explicit, and `make eco-src` gives its copy byte-equal.
 
 The figures below come from the second routed run of the development build,
 built at commit dc230b7 on a copy of the release 1.1 build folder (release
@@ -267,7 +267,9 @@ floorplan and scan check (and that check failing on a spoiled database), and
 | `make unit-test` | Runs the counter adder alone on every carry boundary |
 | `make lane-final`, `make lane-views` | Lane flow to GDS, and its views for the top, one corner a session |
 | `make top-final` | Top flow to GDS, with the lane built first |
-| `make signoff` | Both levels from a clean checkout to GDS and the lane's `signoff run`, with the release 1.1 top's stages (`make eco-final`) beside it; then side by side, the release 1.0 top (`make top-ir`, `signoff run`, `make own-checks`) and the release 1.1 top (`make eco-top-ir`, `signoff run signoff/imlay_frr_eco.toml`, `make eco-own-checks`), each chain logged in build/signoff/logs |
+| `make signoff` | Both levels from a clean checkout to GDS and the lane's `signoff run`, with the release 1.1 top's stages (`make eco-final`) beside it; the release 1.0 top's chain (`make top-ir`, `signoff run`, `make own-checks`) once the lane is signed off; the release 1.2 stages (`make power-final`) after release 1.1's; then the release 1.1 chain (`make eco-top-ir`, `signoff run signoff/imlay_frr_eco.toml`, `make eco-own-checks`) and the release 1.2 chain (`make power-top-ir`, `make power-signoff-run`, `make power-own-checks`) side by side, each chain logged in build/signoff/logs. The three-top recipe has not yet run end to end |
+| `make power-final` | The release 1.2 stages on the routed release 1.1 top, in build/power/imlay_frr |
+| `make power-test`, `make power-function`, `make power-mutants` | The bench of the release 1.2 copy with the RAM clock checker, and sign-off's function checks and mutants on it (in CI) |
 | `make handoff` | Copies the views of the present builds into build/handoff with a manifest, and keeps the text views in handoff/ |
 | `make top-ir` | Sign-off's IR check of the top alone, with both IR runs' reports and voltage files copied into build/checks/ir_inputs for the IR sum |
 | `make own-checks` | Scan shift, four-state simulation, flat timing, clock report, partition budget report, cell figures, the IR sum across both levels and the lane boundary check |
