@@ -407,7 +407,8 @@ fix is part of *Imlay-FRR specification* and *Imlay-FRR interface*.
        take the clock one chain buffer before the old pin-edge buffer, each
        RAM's gates stand at a set fraction of the way to the pin edge, and a
        trim stage on the extracted wires gives a gate or its buffer its
-       regular threshold twin where a pin leads by more than 40 ps.
+       regular threshold twin where a pin's lead, judged in a flat run of
+       both netlists, lies outside 30 to 40 ps.
      - Clock report of the release 1.2 top at SS and FF
      - Open until the release build. The second routed run's leads are
        31.8 to 38.7 ps at SS.

@@ -36,9 +36,10 @@ power-repair: power-route
 	  $(POWER_STAMPS)/eco_2_route" "eco_3_repair.odb" \
 	  env "CORNERS=$(TOP_CORNERS)" ECO_HOLD=5 $(TOP_ROUTE_OPENROAD) flow/imlay_frr_eco/repair.tcl
 
-# Threshold swaps of the gates and pin-edge buffers that lead by too much, on the extracted wires
+# Threshold swaps of the gates and pin-edge buffers whose RAM pins lie outside the lead range, judged flat on the extracted wires
 power-trim: power-repair
 	@$(POWER_RUN) eco_4_trim "$(POWER_LOAD) $(TOP_SDC) $(TOP_CLOCK) flow/scripts/extract.tcl flow/imlay_frr_power/trim.tcl \
+	  flow/imlay_frr_power/trim_flat.tcl scripts/flat_load.tcl $(LANE_VIEWS)/6_final.v $(LANE_VIEWS)/6_final_SS.spef \
 	  $(POWER_STAMPS)/eco_3_repair" "eco_4_trim.odb reports/power_trim.txt" \
 	  env CORNER=SS $(TOP_OPENROAD) flow/imlay_frr_power/trim.tcl
 

@@ -459,6 +459,90 @@ hold 2.4 ps at FF (release 1.1: 32.2 and 2.3 ps), least functional setup
 budget margin +8.4 ps at ``u_lane0`` ``out_data[618]`` (release 1.1: +7.4
 ps), IR summed across levels and the boundary check passing.
 
+Why the two means differ
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top registers' clock arrivals were dumped at SS from both sessions on the
+second run's final top (a scratch OpenROAD session with the partitions' views,
+and an OpenSTA session that links the partition's netlist and reads its
+extracted wires for each copy, as the clock report does). Of the 3,066
+registers, 1,111 arrive at the same time in both and the other 1,955 arrive
+4.0 to 4.4 ps later with the views; the RAM pins arrive at the same times.
+The registers that differ hang below the H-tree leaves that also drive a
+partition's clock pin. With the views, ``clock_htree_leaf0`` drives 18.83 fF
+and takes 32.25 ps; flat, it drives 17.76 fF and takes 28.78 ps. The view
+gives the partition's clock pin as one lumped capacitance (15.60 fF, the
+extracted ``clk`` net of the partition: 11.1 fF of wire and two BUFx12f
+inputs), while the flat run reads that net as its extracted tree, 1.07 fF
+less at the leaf's output and with the wire's resistance between the leaf and
+the far capacitance. The views session is therefore
+later by about 3.5 ps on each such leaf, and the mean of all top registers by
+2.6 ps. Sign-off's own timing of the top reads the partitions by their views
+(its ``clock_arrival_clk_func_SS_ns`` is 0.5081 ns, the views' mean).
+
+Changes for the third run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The trim stage judges each pin in a flat run. It writes the top's netlist
+  and extracted wires of the repair stage, runs OpenSTA with the partition's
+  netlist and wires through the clock report's own loader
+  (``flow/imlay_frr_power/trim_flat.tcl``), chooses there the twins of each
+  pin that lies outside 30 to 40 ps (below the range as well as above it),
+  nearest 35 ps, and swaps them in the database. It reports the views' mean
+  beside the flat one.
+- ``u_counters2.u_bytes``'s gates move back from 0.60 to 0.51 of the way to
+  the pin edge. From the first run (0.27: 32.6 and 25.6 ps by the views) to
+  the second (0.60: 43.3 and 38.7 ps before the trim) the read pin gained
+  3.2 ps and the write pin 4.0 ps for each 0.1. By the flat mean (2.6 ps
+  less), both pins lie within 30 to 40 ps for fractions 0.45 to 0.58, and
+  0.51 puts the read pin near 37.8 ps and the write pin near 32.5 ps without
+  a swap. The other seven RAMs keep their fractions.
+
+Third routed run
+----------------
+
+The third run was built on the development build folder with the changes
+above, from the gate stage on. The gate stage added the same 34 cells and
+removed the same 16. The route stage took 3,109 s in two rounds (58 nets
+listed, 133 changed by the router and one rule marker left; then 2 nets
+listed, 48 changed, none left), 149 nets in all. Repair found 28 endpoints
+under its margin at FF (worst -8 ps before repair) and added 27 buffers, so
+61 cells are added against the bound of 62. The trim stage
+(``reports/power_trim.txt``) swapped 11 cells::
+
+  Leads at SS in the flat run (ps)
+  pin                                    before    after  swapped
+  u_counters0.u_packets.u_macro/rclk       45.1     34.3  u_counters0.u_packets.u_read_gate.u_icg
+  u_counters0.u_packets.u_macro/wclk       41.1     31.6  clock_ram_counters0_u_packets_wclk
+  u_counters0.u_bytes.u_macro/rclk         42.3     34.6  clock_ram_counters0_u_bytes_rclk
+  u_counters0.u_bytes.u_macro/wclk         43.4     35.8  clock_ram_counters0_u_bytes_wclk
+  u_counters1.u_packets.u_macro/rclk       41.8     33.6  clock_ram_counters1_u_packets_rclk
+  u_counters1.u_packets.u_macro/wclk       40.7     32.3  clock_ram_counters1_u_packets_wclk
+  u_counters1.u_bytes.u_macro/rclk         43.6     35.3  clock_ram_counters1_u_bytes_rclk
+  u_counters1.u_bytes.u_macro/wclk         43.1     34.7  clock_ram_counters1_u_bytes_wclk
+  u_counters2.u_packets.u_macro/rclk       39.2     39.2
+  u_counters2.u_packets.u_macro/wclk       39.1     39.1
+  u_counters2.u_bytes.u_macro/rclk         42.7     32.2  clock_ram_counters2_u_bytes_rclk
+  u_counters2.u_bytes.u_macro/wclk         35.4     35.4
+  u_counters3.u_packets.u_macro/rclk       41.5     32.7  clock_ram_counters3_u_packets_rclk
+  u_counters3.u_packets.u_macro/wclk       41.9     33.2  clock_ram_counters3_u_packets_wclk
+  u_counters3.u_bytes.u_macro/rclk         39.1     39.1
+  u_counters3.u_bytes.u_macro/wclk         38.8     38.8
+  flat register mean 505.5 ps at SS over 3066 registers
+  register mean 508.1 ps at SS with the partitions' views; 11 cells swapped; lead range 30 to 40 ps
+
+``u_counters2.u_bytes`` came out 4.9 ps later on the read pin and 2.9 ps
+later on the write pin than the estimate from the two earlier runs, and the
+trim placed its read pin. The project's clock report on the final top
+(``make power-clock-report``) passed, with leads of 31.6 to 39.2 ps at SS and
+23.1 to 28.3 ps at FF. Four pins stand within 1 ps of the range's top
+(``u_counters2.u_packets`` and ``u_counters3.u_bytes``, 38.8 to 39.2 ps),
+where a pin with no swap sits. The flow's own report, with the views' mean,
+reads 34.1 to 41.8 ps at SS and 25.0 to 30.2 ps at FF.
+
+The release build runs the other checks on this layout; their figures are
+in the release record.
+
 Not done in this record: a build from a clean checkout, ``--release`` and
 ``--record``, and ``make signoff``'s new three-top recipe, which has not run
 end to end.

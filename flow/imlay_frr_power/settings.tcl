@@ -14,10 +14,11 @@ set ram_gate_plan {
   counters1_packets {1 0.85}
   counters1_bytes {1 0.78}
   counters2_packets {1 0.75}
-  counters2_bytes {1 0.60}
+  counters2_bytes {1 0.51}
   counters3_packets {1 0.68}
   counters3_bytes {1 0.94}
 }
 
-# Lead of each RAM clock pin on the top's registers at SS (ps)
+# Lead of each RAM clock pin on the top's registers at SS (ps), judged in the flat run
+# of the top and the partitions' netlists, as the project's clock report judges it
 set ram_lead_range {30 40}

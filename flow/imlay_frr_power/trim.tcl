@@ -1,4 +1,11 @@
 # Power ECO lead trim stage
+#
+# Swaps a gate or its pin-edge buffer to its regular threshold twin where a RAM pin
+# leads the top's registers by more or less than the range at SS. The leads are taken
+# in a flat run of the top's and the partitions' netlists (trim_flat.tcl), as the
+# project's clock report takes them; the partitions' timing views read the top
+# registers' mean about 2.6 ps later. A threshold swap changes no shape that the router
+# sees, so the routed wires stay as they are.
 
 source [file join flow scripts load.tcl]
 source [file join flow scripts figures.tcl]
@@ -9,8 +16,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set reports [file join $build_dir reports]
 
-# Collect the clock pins of the top's own registers and of the partitions
-# These set the mean that each RAM pin's lead is taken from, as in the clock report.
+# The top's registers on its tap chains, for the mean that the partitions' views give
 set register_pins {}
 foreach net [$block getNets] {
   if {[regexp {^clock_tap_(.*)$} [$net getName] -> group] && ![regexp {_\d+_out$} $group] \
@@ -25,75 +31,75 @@ proc register_mean {} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-proc lead {pin} {
-  return [expr {[register_mean] - [clock_arrival [get_pins $pin]]}]
-}
-
-# Swap a cell to its regular threshold twin, which has the same footprint and pins
-proc regular_twin {inst} {
-  set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_R twin]} {
-    return ""
+# Write the top's netlist and wires, and the gated pins with their gate and pin-edge buffer
+set flat_dir [file join $build_dir trim_flat]
+file delete -force $flat_dir
+file mkdir $flat_dir
+set physical_only {}
+foreach pattern {TAPCELL* FILLER* DECAP*} {
+  foreach cell [get_lib_cells */$pattern] {
+    lappend physical_only [get_name $cell]
   }
-  return [$::db findMaster $twin]
 }
-
-# Slow each gated pin that leads by more than the range allows
-# Each of the gate and its pin-edge buffer can take its regular threshold twin,
-# and the choice nearest the range's middle among those inside the range is
-# kept. The routed wires stay as they are, since a threshold swap changes no
-# shape that the router sees.
-lassign $ram_lead_range lead_least lead_most
-set target [expr {($lead_least + $lead_most) / 2.0}]
-set file [open [file join $reports power_trim.txt] w]
-puts $file [format "%-36s %8s %8s  %s" pin before after swapped]
-set swapped 0
+write_verilog -remove_cells [lsort -unique $physical_only] [file join $flat_dir 6_final.v]
+file copy $spef [file join $flat_dir 6_final_$corner.spef]
+set pins_file [file join $flat_dir pins.txt]
+set channel [open $pins_file w]
 foreach counters {0 1 2 3} {
   foreach ram {packets bytes} {
     foreach {gate pin} {u_read_gate rclk u_write_gate wclk} {
-      set ram_pin u_counters$counters.u_$ram.u_macro/$pin
-      set before [lead $ram_pin]
-      if {$before <= $lead_most} {
-        puts $file [format "%-36s %8.1f %8.1f" $ram_pin $before $before]
-        continue
-      }
-      set cells [lmap name [list clock_ram_counters${counters}_u_${ram}_$pin u_counters$counters.u_$ram.$gate.u_icg] \
-        {$block findInst $name}]
-      set originals [lmap inst $cells {$inst getMaster}]
-      set twins [lmap inst $cells {regular_twin $inst}]
-      set best {}
-      set best_score ""
-      foreach choice {{0 0} {1 0} {0 1} {1 1}} {
-        foreach inst $cells original $originals twin $twins use $choice {
-          $inst swapMaster [expr {$use ? $twin : $original}]
-        }
-        set now [lead $ram_pin]
-        set outside [expr {max(0.0, $lead_least - $now, $now - $lead_most)}]
-        set score [list $outside [expr {abs($now - $target)}]]
-        if {$best_score eq "" || [lindex $score 0] < [lindex $best_score 0] \
-          || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
-          set best $choice
-          set best_score $score
+      set names [list u_counters$counters.u_$ram.$gate.u_icg clock_ram_counters${counters}_u_${ram}_$pin]
+      foreach name $names {
+        if {[$block findInst $name] eq "NULL"} {
+          error "trim: no cell $name"
         }
       }
-      set changed {}
-      foreach inst $cells original $originals twin $twins use $best {
-        $inst swapMaster [expr {$use ? $twin : $original}]
-        if {$use} {
-          lappend changed [$inst getName]
-          incr swapped
-        }
-      }
-      puts $file [format "%-36s %8.1f %8.1f  %s" $ram_pin $before [lead $ram_pin] [join $changed " "]]
+      puts $channel [list u_counters$counters.u_$ram.u_macro/$pin {*}$names]
     }
   }
 }
-puts $file [format "register mean %.1f ps at %s; %d cells swapped; lead range %s to %s ps" \
+close $channel
+
+# Choose the swaps in the flat run
+lassign $ram_lead_range lead_least lead_most
+set choices_file [file join $flat_dir choices.txt]
+exec env TOP_DIR=$flat_dir LANE_DIR=$::env(LANE_VIEWS) OUT_DIR=$flat_dir CORNER=$corner MODE=func \
+  TRIM_PINS=$pins_file TRIM_CHOICES=$choices_file TRIM_RANGE=$ram_lead_range \
+  sta -no_init -no_splash -threads [ord::thread_count] -exit flow/imlay_frr_power/trim_flat.tcl >@ stdout 2>@ stderr
+
+# Apply them
+set channel [open $choices_file]
+set choices [split [string trim [read $channel]] "\n"]
+close $channel
+set swapped 0
+foreach choice $choices {
+  if {$choice eq ""} {
+    continue
+  }
+  lassign $choice name master_name
+  set inst [$block findInst $name]
+  set master [$db findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "trim: cannot swap $name to $master_name"
+  }
+  $inst swapMaster $master
+  incr swapped
+}
+
+# Report the flat leads, and the mean that the partitions' views give
+set channel [open [file join $flat_dir choices.txt.leads]]
+set leads [read $channel]
+close $channel
+set file [open [file join $reports power_trim.txt] w]
+puts $file "Leads at $corner in the flat run (ps)"
+puts $file [format "%-36s %8s %8s  %s" pin before after swapped]
+puts -nonewline $file $leads
+puts $file [format "register mean %.1f ps at %s with the partitions' views; %d cells swapped; lead range %s to %s ps" \
   [register_mean] $corner $swapped $lead_least $lead_most]
 close $file
 set file [open [file join $reports power_trim.txt]]
 puts [read $file]
 close $file
-file delete $spef
+file delete $spef [file join $flat_dir 6_final_$corner.spef] [file join $flat_dir 6_final.v]
 
 save_database eco_4_trim
