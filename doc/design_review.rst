@@ -390,10 +390,10 @@ fix is part of *Imlay-FRR specification* and *Imlay-FRR interface*.
      - The RAM gates have a wrapper of their own (``frr_ram_clock_gate``,
        an ICGx2), and each gate drives one BUFx12f at its RAM's pin edge.
      - Slew of every RAM clock pin in the whole run and the clock report
-     - Open until the release build. The second routed run (built at
-       dc230b7) gives 25.7 to 32.1 ps at the 16 RAM pins at SS, and the
-       whole run's worst clock-pin slew is in *Counter RAM clock gating on
-       the routed release 1.1 top*.
+     - Closed by the release 1.2 build (record *Release 1.2 build from a
+       clean checkout*): the 16 RAM pins have 25.8 to 31.9 ps of slew at SS
+       by the flow's clock report, the whole run's worst clock-pin slew is
+       38.2 ps at TT, and its ``clocks`` and ``electrical`` checks pass.
    * - P2
      - No point of a RAM's tap chain is early enough for an ICGx1: the pins
        must arrive at 465 to 475 ps at SS, the gate adds about 185 ps, so
@@ -410,8 +410,9 @@ fix is part of *Imlay-FRR specification* and *Imlay-FRR interface*.
        regular threshold twin where a pin's lead, judged in a flat run of
        both netlists, lies outside 30 to 40 ps.
      - Clock report of the release 1.2 top at SS and FF
-     - Open until the release build. The second routed run's leads are
-       31.8 to 38.7 ps at SS.
+     - Closed by the release 1.2 build: the project's clock report gives
+       leads of 31.6 to 39.2 ps at SS and 23.1 to 28.3 ps at FF, within the
+       40 ps RAM offset, and skew across both levels of 76.7 and 58.1 ps.
    * - P3
      - With a gate of about 70 ps, the pin-edge buffer's old net and one to
        three chain buffers ahead of it drive nothing, and under a goal of no
@@ -422,8 +423,11 @@ fix is part of *Imlay-FRR specification* and *Imlay-FRR interface*.
        ``[frozen]``, and ``cells_removed`` is bound by 16.
      - The release 1.2 whole run (``frozen``, ``goals``) and the final
        netlist with no cell that drives nothing
-     - Open until the release build. The first routed run's ``frozen``
-       passed with 16 cells removed.
+     - Closed by the release 1.2 build's whole run: ``frozen`` and
+       ``goals`` pass with 16 cells removed, and the final netlist's only
+       cells that drive nothing are the tree builder's 145 dummy loads, as
+       in release 1.1 (read from the release build's final database with a
+       short OpenROAD script).
 
 Two points were noted without being faults. The multiplier stage was estimated
 at about 840 ps of the 941 ps period in LVT, which is tight once scan flops and

@@ -540,9 +540,5 @@ trim placed its read pin. The project's clock report on the final top
 where a pin with no swap sits. The flow's own report, with the views' mean,
 reads 34.1 to 41.8 ps at SS and 25.0 to 30.2 ps at FF.
 
-The release build runs the other checks on this layout; their figures are
-in the release record.
-
-Not done in this record: a build from a clean checkout, ``--release`` and
-``--record``, and ``make signoff``'s new three-top recipe, which has not run
-end to end.
+The release build ran the other checks on this layout; their figures are
+in record *Release 1.2 build from a clean checkout*.

@@ -49,6 +49,7 @@ imlay_frr-sdc-order                    sign-off   +0.022      0          +0.005 
 imlay_frr-eco-release                  sign-off   +0.020      0          +0.002    \-        0      3,216
 imlay_frr-power, first routed run      sign-off   +0.020      0          +0.002    \-        0      3,224
 imlay_frr-power, second routed run     sign-off   +0.020      0          +0.002    \-        0      3,223
+imlay_frr-power-release                sign-off   +0.020      0          +0.002    \-        0      3,223
 =====================================  =========  ==========  =========  ========  ========  =====  ==========
 
 Records: *frr_lane placement at 0.941 ns*, *frr_lane
@@ -65,5 +66,5 @@ swap* and *Clean build of both levels at f46e967, and the dummy-load leaf split*
 *Release 1.0 build from an empty folder* and *Written views that depend on
 the run* and *Drain ECO on the routed release 1.0 top* and *Release 1.1
 build from a clean checkout* and *Counter RAM clock gating on the routed
-release 1.1 top*. The sign-off row's hold figure is the worst over SS, TT and FF,
+release 1.1 top* and *Release 1.2 build from a clean checkout*. The sign-off row's hold figure is the worst over SS, TT and FF,
 and those of the top's routing rows over SS and FF.

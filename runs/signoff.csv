@@ -40,3 +40,17 @@ imlay_frr-eco,setup_slack_ns,0.020286
 imlay_frr-eco,synth_cells,15232
 imlay_frr-eco,timed_endpoints,28158
 imlay_frr-eco,wire_length_um,343709
+imlay_frr-power,bench_mheaders_per_s,4184
+imlay_frr-power,cell_area_um2,3223.38
+imlay_frr-power,core_area_um2,101546
+imlay_frr-power,die_area_um2,102952
+imlay_frr-power,excepted_endpoints,11020
+imlay_frr-power,exceptions,30
+imlay_frr-power,hold_slack_ns,0.002407
+imlay_frr-power,max_delays_ns,8.191
+imlay_frr-power,period_ns,0.941
+imlay_frr-power,power_mw,174.221
+imlay_frr-power,setup_slack_ns,0.020229
+imlay_frr-power,synth_cells,15297
+imlay_frr-power,timed_endpoints,28190
+imlay_frr-power,wire_length_um,344011

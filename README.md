@@ -16,13 +16,22 @@ top logic with its counter RAMs in the west arm.
 
 ## Status
 
-Release 1.1 is the current release, commit b9416cd (notes in
-doc/release-1.1.rst). Release 1.2, which gates the counter RAMs' clocks as a
-power ECO on the routed release 1.1 top, is built on a development build but
-not declared; its state is in the section *Release 1.2, counter RAM clock
-gating (not released)* below. It adds the administrative drain to release 1.0.1 as
-an ECO on the routed top, and is described in the section *Release 1.1,
-the administrative drain* below. A clean-checkout build gave SIGNOFF PASS on the
+Release 1.2 is the current release: the commit that added doc/release-1.2.rst,
+whose notes give its figures beside release 1.1's. It gates the counter RAMs'
+clocks as a power ECO on the routed release 1.1 top (section *Release 1.2,
+counter RAM clock gating* below): 174.2 mW in the workload against 217.0 mW.
+Its clean-checkout build gave SIGNOFF PASS on the lane (31 checks), the
+release 1.0 top (32), the release 1.1 top (33) and the release 1.2 top (32),
+with every own check passing on each top (record *Release 1.2 build from a
+clean checkout*). The release 1.0.1 and 1.1 stages came from release 1.1's
+build, and the release 1.2 stages were built with the inputs of the candidate
+d3ae1cd; the release 1.2 whole run that wrote its row ran at 4ebd277, which
+only rewrote the hand-off SDC.
+
+Release 1.1, commit b9416cd (notes in doc/release-1.1.rst), stays buildable
+from this commit: it adds the administrative drain to release 1.0.1 as an ECO
+on the routed top, and is described in the section *Release 1.1, the
+administrative drain* below. Its clean-checkout build gave SIGNOFF PASS on the
 lane, the release 1.0 top and the release 1.1 top, with every own check
 passing on both tops, and `signoff run --release` passed on the lane and the
 release 1.1 top. The release 1.0 stages were built from an empty folder at
@@ -157,7 +166,7 @@ by coupling of new wires to a clock tap chain), the functional setup budget
 margin (+7.4 ps from +11.4 ps, not investigated), the bench's count books
 after a one-cycle core reset, and the surviving mutant of release 1.0.
 
-### Release 1.2, counter RAM clock gating (not released)
+### Release 1.2, counter RAM clock gating
 
 Release 1.2 gates each counter RAM's read clock with its read enable and its
 write clock with its write enable (*Imlay-FRR specification*, sections on
@@ -166,47 +175,37 @@ is eco/ram_gating.patch, which `make power-src` applies after release 1.1's
 patches to a copy of its own, and the layout is the scripted stages of
 flow/imlay_frr_power/ (`make power-final`: gates with the re-hang of release
 1.1's registers, route and repair by release 1.1's stages, a trim of the
-gates' threshold flavour on the extracted wires, then the final stage),
-signed off under `imlay_frr-power` (signoff/imlay_frr_power.toml). The bench
-of the copy (`make power-test`) is release 1.1's locked bench with
+gates' threshold flavour judged in a flat run of both netlists, then the final
+stage), signed off under `imlay_frr-power` (signoff/imlay_frr_power.toml). The
+bench of the copy (`make power-test`) is release 1.1's locked bench with
 tests/ram_clock_checker.sv bound in, which counts each RAM clock's edges
 against its enable; sign-off runs it as an extra bench for coverage and
 mutants. Release 1.0.1 and 1.1 still build as they were: the patch list of
 release 1.1 is explicit, and `make eco-src` gives its copy byte-equal.
 
-The figures below come from the second routed run of the development build,
-built at commit dc230b7 on a copy of the release 1.1 build folder (release
-1.0.1 and 1.1 stages from commit 607313a), record *Counter RAM clock gating
-on the routed release 1.1 top*. That run is not a clean-checkout build, so
-release 1.2 is not signed off.
+The figures come from the release build (record *Release 1.2 build from a
+clean checkout*); doc/release-1.2.rst has every target.
 
-| Figure | Limit or goal | Release 1.1 top | Release 1.2 development run |
+| Figure | Limit or goal | Release 1.1 top | Release 1.2 top |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 32 checks | FAIL: 32 passed, `record` failed (no row until the release run) |
+| Sign-off | SIGNOFF PASS | PASS, 33 checks | PASS, 32 checks (`record` not applicable while it writes the row) |
 | Power, workload at TT | at most 195 mW | 217.02 mW | 174.22 mW |
-| Setup, func SS | at least 0 | +0.020 ns | +0.020 ns |
-| Hold, func FF | at least 0 | +0.002 ns | +0.002 ns |
-| Flat setup and FF hold inside the top | at least 0 | 32.2, 2.3 ps | 32.3, 2.4 ps |
-| Least functional setup budget margin | at least 0 | +7.4 ps | +8.4 ps (`u_lane0` `out_data[618]`) |
-| RAM clock lead, flow's report | 30 to 40 ps at SS | 38.0 to 41.0 ps | 31.8 to 38.7 ps (FF 22.1 to 29.3) |
-| RAM clock lead, own clock report (flat) | 30 to 40 ps at SS | 35.4 to 38.5 ps | 29.2 to 36.1 ps, three pins below 30 |
-| Clock-pin slew, TT | at most 60 ps | 58.9 ps | 38.3 ps |
-| Cells added, moved, removed | at most 62, 0, 16 | \- | 60, 0, 16 |
+| Setup, func SS; hold, func FF | at least 0 | +0.020, +0.002 ns | +0.020, +0.002 ns |
+| Flat setup at SS and hold at FF inside the top | at least 0 | 32.2, 2.3 ps | 31.6, 2.4 ps |
+| IR drop at the top, VDD and VSS | at most 1.2% | 1.176%, 0.805% | 0.736%, 0.418% |
+| Least budget margins (func setup SS, func hold FF) | at least 0 | +7.4, +3.0 ps | +9.8, +1.8 ps |
+| Counter RAM clock lead, own clock report (flat) | 30 to 40 ps at SS | 35.4 to 38.5 ps | 31.6 to 39.2 ps (FF 23.1 to 28.3) |
+| Clock-pin slew, TT | at most 60 ps | 58.9 ps | 38.2 ps |
+| Cells added, removed, moved | at most 62, 16, 0 | \- | 61, 16, 0 |
 | Mutants, all and control | 85%, 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 
-Own checks on that run: scan shift, four-state, flat timing, the gate
-section of the clock report, the budget report, cell figures, IR levels and
-the boundary check pass; the clock report fails on the three leads above.
-
-Open for release 1.2, each in signoff/pending or the record: the three
-`u_counters2` RAM pins whose flat lead is 29.2 to 29.9 ps (the trim stage
-judges leads against a mean read with the partitions' views, 2.6 ps later
-than the flat run's, and its threshold swaps move a pin by 8 or 11.6 ps, too
-coarse for `u_counters2.u_bytes/rclk`), the slew at the gates' own clock
-pins (up to 72.4 ps at SS, above the 45 ps to which the flow trims tap
-chains; sign-off's clock checks pass), the release build from a clean
-checkout with `make signoff`, `--release` and `--record`, the release note
-doc/release-1.2.rst, and the release 1.1 items that release 1.2 carries.
+Open for release 1.2 (doc/release-1.2.rst, section *Open*): the saving is
+the RAM view's, whose clock energy does not depend on the enables, so on
+silicon it will be smaller; four RAM pins lead by 38.8 to 39.2 ps, within 1
+ps of the bound; the gates' own clock pins have up to 72.7 ps of slew at SS
+(sign-off's clock checks pass); the least functional hold budget margin fell
+to +1.8 ps; 61 of the 62 estimated cells were added; and release 1.1's items
+stand.
 
 ### RTL freeze
 
@@ -241,6 +240,8 @@ a report, a review finding or a failing test.
 - Release 1.0: its notes, figures and open items in doc/release-1.0.rst.
 - Release 1.1: the drain ECO, signed off from a clean checkout, with its
   notes, figures and open items in doc/release-1.1.rst.
+- Release 1.2: the counter RAM clock gates, signed off from a clean
+  checkout, with its notes, figures and open items in doc/release-1.2.rst.
 
 ## Using the repository
 
@@ -267,7 +268,7 @@ floorplan and scan check (and that check failing on a spoiled database), and
 | `make unit-test` | Runs the counter adder alone on every carry boundary |
 | `make lane-final`, `make lane-views` | Lane flow to GDS, and its views for the top, one corner a session |
 | `make top-final` | Top flow to GDS, with the lane built first |
-| `make signoff` | Both levels from a clean checkout to GDS and the lane's `signoff run`, with the release 1.1 top's stages (`make eco-final`) beside it; the release 1.0 top's chain (`make top-ir`, `signoff run`, `make own-checks`) once the lane is signed off; the release 1.2 stages (`make power-final`) after release 1.1's; then the release 1.1 chain (`make eco-top-ir`, `signoff run signoff/imlay_frr_eco.toml`, `make eco-own-checks`) and the release 1.2 chain (`make power-top-ir`, `make power-signoff-run`, `make power-own-checks`) side by side, each chain logged in build/signoff/logs. The three-top recipe has not yet run end to end |
+| `make signoff` | Both levels from a clean checkout to GDS and the lane's `signoff run`, with the release 1.1 top's stages (`make eco-final`) beside it; the release 1.0 top's chain (`make top-ir`, `signoff run`, `make own-checks`) once the lane is signed off; the release 1.2 stages (`make power-final`) after release 1.1's; then the release 1.1 chain (`make eco-top-ir`, `signoff run signoff/imlay_frr_eco.toml`, `make eco-own-checks`) and the release 1.2 chain (`make power-top-ir`, `make power-signoff-run`, `make power-own-checks`) side by side, each chain logged in build/signoff/logs. It ran end to end for release 1.2, with one re-run noted in record *Release 1.2 build from a clean checkout* |
 | `make power-final` | The release 1.2 stages on the routed release 1.1 top, in build/power/imlay_frr |
 | `make power-test`, `make power-function`, `make power-mutants` | The bench of the release 1.2 copy with the RAM clock checker, and sign-off's function checks and mutants on it (in CI) |
 | `make handoff` | Copies the views of the present builds into build/handoff with a manifest, and keeps the text views in handoff/ |
