@@ -1,9 +1,12 @@
 Imlay-FRR release 1.2
 =====================
 
-Release 1.2 is the commit of this repository that added this note; the
-README names it, and the commit after it adds the hand-off manifest and the
-release runs' results. It gates the read and write clocks of the eight
+Release 1.2 is commit 6518f09 of this repository, the commit that added
+this note; the README names it. The commit after it adds only the hand-off
+manifest that ``make handoff`` wrote on the release checkout at 6518f09 (with
+the release 1.2 top's shift SDC, a copy of the top's constraints that the
+manifest keeps), the results of the ``--release`` runs, and names the
+release here and in the README. It gates the read and write clocks of the eight
 counter RAMs with their enables, as a power ECO on the routed top of release
 1.1. The lane partition, the function and the bench of release 1.1 are
 unchanged, and release 1.1 and release 1.0.1 stay buildable from the same
@@ -133,10 +136,19 @@ Release 1.1 top, whole run             SIGNOFF PASS, 33 checks
 Release 1.2 top, whole run (4ebd277)   SIGNOFF PASS, 32 checks (``record`` not
                                        applicable while it writes the row)
 Own checks, each top                   every check passed
+Lane, ``--release``                    SIGNOFF PASS, 31 checks, at 6518f09
+Release 1.2 top, ``--release``         SIGNOFF PASS, 33 checks, at 6518f09
 =====================================  ==========================================
 
-The ``--release`` runs on a checkout of the release commit are in the README
-and the release record.
+``signoff run --release`` then passed on a checkout of the release commit
+6518f09 itself, with the same build folder: on the lane (SIGNOFF PASS, 31
+checks) and on the release 1.2 top (SIGNOFF PASS, 33 checks, ``record``
+comparing the committed row).
+
+The hand-off manifest of this release (``handoff/manifest.tsv``, written at
+6518f09) lists 38 files. Against release 1.1's manifest, every release 1.0
+and 1.1 view has the same SHA-256 sum, the GDS and SPEF files included, since
+the build folder holds release 1.1's own results.
 
 Figures
 -------

@@ -69,6 +69,24 @@ nets rerouted, clock-pin slew 38.2 ps at TT, clock skew 62.1 ps, IR drop
 20 of 20, throughput 4,184 M headers/s. The third run's own figures (the
 record of its run) are those of this build, which used its stages.
 
+Release runs
+------------
+
+The clone was then moved to the release commit 6518f09, which adds to
+4ebd277 only documents, the recorded row, the generated reports of the
+release 1.2 top (the same bytes as this build wrote) and the picture, with a
+clean tree. ``signoff run --release`` ran on both levels side by side, each
+at ``-j 6`` with its own output folder, from 03:07 UTC::
+
+  SIGNOFF PASS frr_lane: 31 passed; not applicable: frozen, antenna, levels
+  PASS  mutants      2 of 2 items passed, 1210 s
+  SIGNOFF PASS imlay_frr-power: 33 passed; not applicable: antenna
+
+The top's run compared the committed ``imlay_frr-power`` row (``record``
+passed). ``make handoff`` on the same checkout wrote the manifest of 38
+files; every release 1.0 and 1.1 view in it has the sum of release 1.1's
+manifest.
+
 Own checks on the release 1.2 top
 ---------------------------------
 

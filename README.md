@@ -16,14 +16,15 @@ top logic with its counter RAMs in the west arm.
 
 ## Status
 
-Release 1.2 is the current release: the commit that added doc/release-1.2.rst,
-whose notes give its figures beside release 1.1's. It gates the counter RAMs'
+Release 1.2 is the current release, commit 6518f09 (notes in
+doc/release-1.2.rst, with its figures beside release 1.1's). It gates the counter RAMs'
 clocks as a power ECO on the routed release 1.1 top (section *Release 1.2,
 counter RAM clock gating* below): 174.2 mW in the workload against 217.0 mW.
 Its clean-checkout build gave SIGNOFF PASS on the lane (31 checks), the
 release 1.0 top (32), the release 1.1 top (33) and the release 1.2 top (32),
-with every own check passing on each top (record *Release 1.2 build from a
-clean checkout*). The release 1.0.1 and 1.1 stages came from release 1.1's
+with every own check passing on each top, and `signoff run --release`
+passed on the lane (31 checks) and the release 1.2 top (33 checks) on a
+checkout of 6518f09 (record *Release 1.2 build from a clean checkout*). The release 1.0.1 and 1.1 stages came from release 1.1's
 build, and the release 1.2 stages were built with the inputs of the candidate
 d3ae1cd; the release 1.2 whole run that wrote its row ran at 4ebd277, which
 only rewrote the hand-off SDC.
