@@ -188,7 +188,9 @@ Writing a nonzero opcode to ``COMMAND`` starts a command. ``STATUS.busy`` is 1
 from the cycle after the write until the command has finished and the
 handshake with the core has closed. It then returns to 0 with ``done`` set,
 or with ``failed`` set if the APB side saw a core reset while the command was
-busy. That is normally a reset that cut the command short. A command accepted
+busy and the core had not finished it before the reset. That is normally a
+reset that cut the command short. A command that the core finished before the
+reset ends ``done``, with its effect made. A command accepted
 just as a core reset under about two ``apb_clk`` cycles ends can run in full
 and still be reported failed (see "Resets"). Writing a new command clears
 ``done`` and ``failed``.
@@ -296,7 +298,11 @@ Write of opcode 5, 6 or 7 (1.1)                      ``apb_slverr``; no command
                                                      ``failed`` stay as they are
 Read of any register while busy                      Allowed; the read-back
                                                      registers hold the last
-                                                     capture
+                                                     capture. During a counter
+                                                     read they take the new
+                                                     capture before busy clears,
+                                                     so read them once busy
+                                                     reads 0.
 Read of ``DRAIN_LO`` or ``DRAIN_HI`` while a drain   Any mix of the old and the
 command is busy                                      new mask, each bit from one
                                                      of them
@@ -541,11 +547,17 @@ Core reset (``rst_n``) alone              Every lane drops its headers in flight
                                           afterwards. The liveness vector is
                                           reloaded from the lines. Tables and
                                           configuration keep their contents.
-A command in progress at a core reset     Aborted. ``STATUS`` shows ``failed``.
-                                          A table write may have reached some
-                                          lanes and not others, so you must
-                                          write it again.
-Command during a core reset               ``apb_slverr``, no effect.
+A command in progress at a core reset     Aborted with ``failed``, or ``done``
+                                          if the core had finished it before
+                                          the reset. An aborted table write may
+                                          have reached some lanes and not
+                                          others, so you must write it again.
+Command during a core reset               ``apb_slverr`` and no effect once the
+                                          core reset bit reads 1. Up to about
+                                          four ``apb_clk`` cycles after
+                                          ``rst_n`` falls a command can still
+                                          be accepted, and it ends ``failed``
+                                          with no effect.
 ``STATUS.core reset``                     1 from about two ``apb_clk`` cycles
                                           after the core reset begins until the
                                           core has seen the APB side's request
@@ -679,6 +691,7 @@ Port                  Dir     Width   Description
 
 The top sends a lane at most one write at a time and waits for its
 ``tw_done``. A ``tw_valid`` that arrives while a write is pending is ignored.
+A ``tw_valid`` sampled on the edge that loads ``tw_done`` starts a new write.
 
 Lane revision B
 ~~~~~~~~~~~~~~~

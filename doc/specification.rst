@@ -228,9 +228,12 @@ Core reset flag             Core to ``apb_clk``  Two-flop synchronizer
 Core busy                   Core to ``apb_clk``  Two-flop synchronizer
 ``port_status``             Pins to core         Two-flop synchronizer per line
 Drain valid flag (1.1)      Core to ``apb_clk``  Two-flop synchronizer
-Drain mask (1.1)            Core to ``apb_clk``  Qualified by the synchronized drain
-                                                 valid flag, and unchanged while no
-                                                 drain command is busy
+Drain mask (1.1)            Core to ``apb_clk``  Read directly while the synchronized
+                                                 flag is 1. A read during a drain
+                                                 command or a core reset can return a
+                                                 mix of old and new bits
+                                                 (*Imlay-FRR interface*, section
+                                                 "Access rules").
 ==========================  ===================  ======================================
 
 Table-write engine
@@ -509,8 +512,8 @@ reset, the lane inputs are ignored and commands get ``apb_slverr``.
 The core holds a reset flag, set by the reset, which crosses to the APB side.
 The APB side marks a busy command as failed, shows the core reset in
 ``STATUS`` and drops its request. The core clears the flag only when it sees
-the request low, and it ignores the request until then. A core reset shorter
-than the handshake can thus never let a command reported as failed run.
+the request low, and it ignores the request until then. A request that was
+high during the reset therefore never starts a command after it.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
