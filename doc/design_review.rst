@@ -295,7 +295,8 @@ specification* and *Imlay-FRR interface*.
      - None in the logic, because the flag cannot mark a change made while
        it is set. The interface states that such a read returns a mix of the
        two masks and that the mask is read once busy is 0. The mask is listed
-       as a qualified crossing.
+       as a crossing of scheme ``other``, whose reason states the direct read
+       and when it can meet a change.
      - The ECO's crossings check with the mask listed, and bench reads of the
        mask after each drain command once busy reads 0
      - Passes: the bench part in ``registers,drain_registers``, and the

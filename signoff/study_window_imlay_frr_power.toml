@@ -24,9 +24,9 @@ from = ["drain_valid_reg"]
 reason = "the drain's valid flag crosses to apb_clk through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["drain_mask[*]_reg"]
-reason = "the mask changes only in a drain command or a core reset, and apb_clk reads it only while the synchronized valid flag is set, which both clear or set first"
+reason = "The mask is read directly into the apb_rdata flops. The synchronized valid flag qualifies the read only while no drain command runs and no core reset is under way. A read at other times can meet a change and return a mix of old and new bits, as the interface allows, and the flops then have the access phase, a full apb_clk cycle, to settle before the APB master samples them."
 
 # Throughput window of the workload run
 # The release 1.2 bench (build/power/src/tb/imlay_frr_tb.sv, the same as
