@@ -17,11 +17,14 @@ include flow/power.mk
 include flow/lane_b_src.mk
 include flow/frr_lane_b.mk
 include flow/top13.mk
+include flow/reset_src.mk
+include flow/reset.mk
 include tb/checks.mk
 include scripts/checks.mk
 include scripts/eco_checks.mk
 include scripts/power_checks.mk
 include scripts/top13_checks.mk
+include scripts/reset_checks.mk
 include scripts/window.mk
 
 # The generated test inputs must match their generator
@@ -67,6 +70,14 @@ top13-function: top13-src lane-b-src
 top13-mutants: top13-src lane-b-src
 	signoff run signoff/imlay_frr_lane_b.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_top13_mutants
 
+# The same on release 1.2.1's copy with the reset mends, and the reset pulse bench before them
+.PHONY: reset-function reset-mutants
+reset-function: reset-src
+	signoff run signoff/imlay_frr_reset.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_reset
+
+reset-mutants: reset-src
+	signoff run signoff/imlay_frr_reset.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci_reset_mutants
+
 # Constraints and taps on the placed lane and the synthesized top
 early: lane-gpl top-synth
 	signoff run signoff/frr_lane.toml --early $(BUILD)/frr_lane/3_2_scan.odb -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early_lane
@@ -90,7 +101,8 @@ floorplan-check-spoiled: lane-gpl
 
 # Continuous integration
 ci: vectors-check model-test test unit-test function mutants eco-test eco-function eco-mutants power-test power-function power-mutants \
-  lane-b-test lane-b-function lane-b-mutants top13-test top13-function top13-mutants lane-gpl floorplan-check floorplan-check-spoiled early
+  lane-b-test lane-b-function lane-b-mutants top13-test top13-function top13-mutants reset-test reset-pulse-before reset-function \
+  reset-mutants lane-gpl floorplan-check floorplan-check-spoiled early
 	@echo "ci: every step passed"
 
 # The top's bump array, written by its bumps stage, is kept in signoff/ as sign-off's power sources
@@ -111,11 +123,12 @@ own-checks: scan-shift four-state
 # The lane's run comes first, since every release 1.0 to 1.2 top's IR sum reads it. Each top's IR
 # is run alone before its whole run: the IR sum across both levels, and its planted fault, read
 # it. The release 1.0 top's chain starts once the lane is signed off. The release 1.2 stages
-# start from release 1.1's, and revision B's lane and the release 1.3 top from release 1.0.1's
-# lane and release 1.2's top, so they are built in that order and never by two makes at once.
-# The release 1.1 and 1.2 chains wait for those stages, which keeps the peak of cores down, and
-# then start beside revision B's chain, whose lane run the release 1.3 top's levels check and
-# IR sum read. Each chain logs on its own, each step runs even when an earlier one fails, and
+# start from release 1.1's, and revision B's lane, the release 1.3 top and the release 1.2.1 top
+# from release 1.0.1's lane and release 1.2's top, so they are built in that order and never by
+# two makes at once. The release 1.1 and 1.2 chains wait for those stages, which keeps the peak
+# of cores down, and then start beside revision B's chain, whose lane run the release 1.3 top's
+# levels check and IR sum read. The release 1.2.1 top is signed off after release 1.2's, in the
+# same chain. Each chain logs on its own, each step runs even when an earlier one fails, and
 # the target fails if any did.
 # Peak cores: one routing stage (8 threads) beside one sign-off run while the ECO stages build,
 # then 3 x SIGNOFF_CORES while the three chains run side by side (12 either way with
@@ -144,6 +157,9 @@ signoff: lane-views top-final
 	echo "signoff: revision B's lane and the release 1.3 top's stages"; \
 	$(MAKE) --no-print-directory lane-b-views top13-final > $(SIGNOFF_LOGS)/top13_stages.log 2>&1 \
 	  || { status=1; echo "signoff: revision B's or the release 1.3 top's stages failed"; }; \
+	echo "signoff: the release 1.2.1 top's stages"; \
+	$(MAKE) --no-print-directory reset-final > $(SIGNOFF_LOGS)/reset_stages.log 2>&1 \
+	  || { status=1; echo "signoff: the release 1.2.1 top's stages failed"; }; \
 	echo "signoff: the release 1.1 and 1.2 tops' sign-off, and revision B's and the release 1.3 top's"; \
 	( status=0; \
 	  $(MAKE) --no-print-directory eco-top-ir || status=1; \
@@ -154,6 +170,9 @@ signoff: lane-views top-final
 	  $(MAKE) --no-print-directory power-top-ir || status=1; \
 	  $(MAKE) --no-print-directory power-signoff-run || status=1; \
 	  $(MAKE) --no-print-directory power-own-checks || status=1; \
+	  $(MAKE) --no-print-directory reset-top-ir || status=1; \
+	  $(MAKE) --no-print-directory reset-signoff-run || status=1; \
+	  $(MAKE) --no-print-directory reset-own-checks || status=1; \
 	  exit $$status ) > $(SIGNOFF_LOGS)/power.log 2>&1 & power=$$!; \
 	( status=0; \
 	  signoff run signoff/frr_lane_b.toml -j $(SIGNOFF_CORES) || status=1; \
@@ -163,9 +182,9 @@ signoff: lane-views top-final
 	  exit $$status ) > $(SIGNOFF_LOGS)/top13.log 2>&1 & top13=$$!; \
 	wait $$top || { status=1; echo "signoff: the release 1.0 top's chain failed"; }; \
 	wait $$eco || { status=1; echo "signoff: the release 1.1 top's chain failed"; }; \
-	wait $$power || { status=1; echo "signoff: the release 1.2 top's chain failed"; }; \
+	wait $$power || { status=1; echo "signoff: the release 1.2 and 1.2.1 tops' chain failed"; }; \
 	wait $$top13 || { status=1; echo "signoff: revision B's and the release 1.3 top's chain failed"; }; \
 	grep -h '^SIGNOFF \|^FAIL\|checks passed\|checks: failed\|^PASS [a-z-]*$$' \
-	  $(addprefix $(SIGNOFF_LOGS)/,lane.log eco_stages.log power_stages.log top13_stages.log top.log eco.log power.log top13.log); \
+	  $(addprefix $(SIGNOFF_LOGS)/,lane.log eco_stages.log power_stages.log top13_stages.log reset_stages.log top.log eco.log power.log top13.log); \
 	if [ $$status -ne 0 ]; then echo "signoff: a level or an own check failed"; fi; \
 	exit $$status

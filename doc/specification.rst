@@ -344,7 +344,11 @@ above.
 
 No reset clears the RAMs. Each counter word therefore has a valid bit in
 flops, cleared by a core reset and by a counter clear, and a word whose bit is
-clear reads as zero. A clear made at cycle c discards every event read before
+clear reads as zero. In release 1.2.1 the event register is also held in reset
+by the lane's top register (``lane_reset_n``), one edge longer than the rest of
+the counters. A lane leaves its last result on the edge before its own reset,
+and its event then meets the event register in reset, whatever the length of
+the core reset. A clear made at cycle c discards every event read before
 c. Events read at c or later count from zero, and no forwarded sum crosses the
 clear.
 
@@ -528,6 +532,15 @@ every selected lane, because the lanes already hold it, and the engine then
 goes idle without acknowledging. After its reset the APB side reads the core's
 busy state and keeps ``STATUS.busy`` at 1 until the engine is idle, so a new
 command cannot meet a lane that still holds the old write.
+
+The core's busy state takes two ``apb_clk`` edges to cross back, and a reset
+pulse that holds no ``apb_clk`` edge keeps the APB side in reset for two edges
+only. In release 1.2.1 the APB side therefore also keeps the request of the
+last two cycles, and a request seen there during the reset sets the busy flag
+as the core's busy state does. The engine marks a command whose request falls
+before it finishes as withdrawn. It then reads the request as low until it is
+back in idle, so it never acknowledges a later request for the command it was
+running, and that request starts a command of its own.
 
 Limits
 ------

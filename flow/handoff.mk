@@ -5,7 +5,7 @@ HANDOFF_KEEP := handoff
 HANDOFF_KEEP_BYTES := 2097152
 # Sign-off keeps its reports under the repository's build link, whatever BUILD names.
 HANDOFF_SIGNOFF := build/signoff/frr_lane build/signoff/imlay_frr build/signoff/imlay_frr-eco build/signoff/imlay_frr-power \
-  build/signoff/frr_lane-b build/signoff/imlay_frr-lane-b
+  build/signoff/frr_lane-b build/signoff/imlay_frr-lane-b build/signoff/imlay_frr-reset
 
 # List the lane views as copy:source:stage
 HANDOFF_LANE = \
@@ -75,6 +75,16 @@ HANDOFF_TOP13 = \
   imlay_frr_lane_b/imlay_frr_lane_b_func.sdc:$(TOP13_BUILD)/6_final.sdc:6_final \
   imlay_frr_lane_b/imlay_frr_lane_b_shift.sdc:constraints/imlay_frr/shift.sdc:checkout
 
+# List the release 1.2.1 top's views
+HANDOFF_RESET = \
+  imlay_frr_reset/imlay_frr_reset.gds:$(RESET_BUILD)/6_final.gds:6_gds \
+  imlay_frr_reset/imlay_frr_reset.v:$(RESET_BUILD)/6_final.v:6_final \
+  imlay_frr_reset/imlay_frr_reset_SS.spef:$(RESET_BUILD)/6_final_SS.spef:6_final \
+  imlay_frr_reset/imlay_frr_reset_TT.spef:$(RESET_BUILD)/6_final_TT.spef:6_final \
+  imlay_frr_reset/imlay_frr_reset_FF.spef:$(RESET_BUILD)/6_final_FF.spef:6_final \
+  imlay_frr_reset/imlay_frr_reset_func.sdc:$(RESET_BUILD)/6_final.sdc:6_final \
+  imlay_frr_reset/imlay_frr_reset_shift.sdc:constraints/imlay_frr/shift.sdc:checkout
+
 # Add the budget and clock reports
 HANDOFF_DOCS := \
   doc/budgets.rst:doc/budgets.rst:checkout \
@@ -84,9 +94,11 @@ HANDOFF_DOCS := \
   doc/budgets_power.rst:doc/budgets_power.rst:checkout \
   doc/clock_report_power.rst:doc/clock_report_power.rst:checkout \
   doc/budgets_top13.rst:doc/budgets_top13.rst:checkout \
-  doc/clock_report_top13.rst:doc/clock_report_top13.rst:checkout
+  doc/clock_report_top13.rst:doc/clock_report_top13.rst:checkout \
+  doc/budgets_reset.rst:doc/budgets_reset.rst:checkout \
+  doc/clock_report_reset.rst:doc/clock_report_reset.rst:checkout
 
-HANDOFF_VIEWS = $(HANDOFF_LANE) $(HANDOFF_TOP) $(HANDOFF_ECO) $(HANDOFF_POWER) $(HANDOFF_LANE_B) $(HANDOFF_TOP13) $(HANDOFF_DOCS)
+HANDOFF_VIEWS = $(HANDOFF_LANE) $(HANDOFF_TOP) $(HANDOFF_ECO) $(HANDOFF_POWER) $(HANDOFF_LANE_B) $(HANDOFF_TOP13) $(HANDOFF_RESET) $(HANDOFF_DOCS)
 
 # No stage writes the shift mode's constraints, so the constraints file itself is handed over.
 HANDOFF_NOTES := \

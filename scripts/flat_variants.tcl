@@ -11,3 +11,13 @@ dict set variants top13 {
     "an ECO on the routed release 1.0.1 lane."
   }
 }
+
+dict set variants reset {
+  name imlay_frr-reset
+  title "release 1.2.1"
+  about {
+    "This report covers the top of release 1.2.1 (``imlay_frr-reset``), the routed top of release 1.2 with"
+    "the mends of the APB reset's busy flag, the command engine's acknowledge and the counters' event"
+    "register made as an ECO, and release 1.0.1's lane in its four partitions."
+  }
+}

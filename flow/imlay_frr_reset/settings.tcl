@@ -1,0 +1,3 @@
+# Reset ECO settings
+
+source flow/imlay_frr_power/settings.tcl
