@@ -12,7 +12,8 @@ reading of its RTL change and from a simulation of the command handshake
 that the change uses. P1 to P3 are the findings of the review of release
 1.2's clock gating of the counter RAMs, made before its layout work. S1 to
 S7 are the findings of the review of release 1.3, the power window and lane
-revision B, made before its design work. Every fix is part of *Imlay-FRR
+revision B, made before its design work. T1 and T2 came from simulations of
+release 1.2's sources with reset pulses that hold no edge of their clock. Every fix is part of *Imlay-FRR
 specification* and *Imlay-FRR interface*.
 
 .. list-table::
@@ -205,7 +206,9 @@ specification* and *Imlay-FRR interface*.
        without acknowledging. The APB side stays busy until then.
      - Bench case with an APB reset while lanes wait for a bubble, then a new
        write
-     - Passes in the bench run ``apb_reset_write``.
+     - Passes in the bench run ``apb_reset_write``, whose reset holds
+       ``apb_clk`` edges. A pulse that holds none is T1, closed in release
+       1.2.1.
    * - R17
      - A 64-bit count read over the 32-bit APB had no snapshot. A low half read
        as 0xFFFFFFFF before a carry gives a count 2^32 short.
@@ -518,6 +521,38 @@ specification* and *Imlay-FRR interface*.
      - Closed: the checker passes every core reset run of revision B's and
        the release 1.3 top's benches (``make lane-b-test``, ``make
        top13-test``).
+   * - T1
+     - An APB reset pulse that holds no ``apb_clk`` edge falls between the
+       setup and access edges of a table write's COMMAND write, which then
+       completes. The busy flag loaded only the core's busy state during
+       the two edges in reset, before it had crossed back, so ``STATUS``
+       read busy 0 while the engine waited for a bubble. A counter read
+       written then was acknowledged when the table write finished and
+       returned the old capture, and a table write was reported done
+       without being made.
+     - Serious
+     - The APB side keeps the request of the last two cycles, which sets
+       the busy flag during the reset. The engine withdraws a command whose
+       request fell and never acknowledges a later request for it.
+     - Bench run ``apb_reset_pulse`` (seven pulse slots around the write,
+       traffic in all four lanes)
+     - Fails on release 1.2's sources (busy 0, a count of 950 against 1565
+       to 1617) and passes on release 1.2.1's (``make reset-pulse-before``,
+       ``make reset-test``). The engine's withdrawal is not reached from
+       the ports while the busy flag holds.
+   * - T2
+     - A core reset pulse that holds no ``clk`` edge keeps the top's units
+       in reset on two edges only. The lanes' reset comes one and two
+       registers later, so the last result leaves a lane on the edge after
+       the counters' reset has ended, and its repair event is counted into
+       a cleared word (a count of 1 after the reset).
+     - Minor
+     - The counters' event register is held in reset by the lane's top
+       register too, one edge longer than the rest of the counters.
+     - Bench run ``core_reset_pulse`` (four offsets in the cycle, last
+       results on six edges)
+     - Fails on release 1.2's sources (1 packet in each lane) and passes on
+       release 1.2.1's (``make reset-pulse-before``, ``make reset-test``).
 
 Two points were noted without being faults. The multiplier stage was estimated
 at about 840 ps of the 941 ps period in LVT, which is tight once scan flops and

@@ -17,7 +17,7 @@ reset-synth: reset-src $(TOP_LANE_TARGET)
 
 # The mends as cells on the routed release 1.2 top, placed, clocked, stitched and globally routed
 reset-logic: reset-synth power-final
-	@$(RESET_RUN) eco_1_logic "$(RESET_LOAD) flow/scripts/eco_cells.tcl flow/imlay_frr_reset/logic.tcl $(RESET_START) \
+	@$(RESET_RUN) eco_1_logic "$(RESET_LOAD) flow/scripts/eco_cells.tcl flow/imlay_frr_reset/mends.tcl flow/imlay_frr_reset/logic.tcl $(RESET_START) \
 	  $(RESET_STAMPS)/1_synth" "eco_1_logic.odb reports/scan_chains.txt reports/eco_nets.txt reports/eco_instances.txt" \
 	  env START_ODB=$(POWER_BUILD)/6_final.odb $(TOP_OPENROAD) flow/imlay_frr_reset/logic.tcl
 

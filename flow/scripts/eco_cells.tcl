@@ -79,9 +79,28 @@ proc eco_move_d {reg net} {
   lappend ::eco_changed $reg
 }
 
+# Return the kinds of load behind a buffer tree: scan for scan inputs, logic for the rest
+proc eco_load_kinds {net} {
+  set kinds {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      dict set kinds scan 1
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set kinds [dict merge $kinds [eco_load_kinds [[$inst findITerm Y] getNet]]]
+    } else {
+      dict set kinds logic 1
+    }
+  }
+  return $kinds
+}
+
 # Move every functional load of a net to another net
-# Scan inputs stay, so the chains shift as before. A buffer that feeds a scan
-# input and logic alike cannot be split here and stops the stage.
+# Scan inputs, and buffers that feed only scan inputs, stay, so the chains shift
+# as before. A buffer that feeds a scan input and logic alike stops the stage.
 proc eco_move_loads {from to} {
   set moved 0
   foreach iterm [$from getITerms] {
@@ -93,10 +112,12 @@ proc eco_move_loads {from to} {
       continue
     }
     if {[string match BUF* [[$inst getMaster] getName]]} {
-      foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {![$load isOutputSignal] && [[$load getMTerm] getName] eq "SI"} {
-          error "buffer [$inst getName] on [$from getName] feeds a scan input and logic"
-        }
+      set kinds [dict keys [eco_load_kinds [[$inst findITerm Y] getNet]]]
+      if {$kinds eq "scan"} {
+        continue
+      }
+      if {[llength $kinds] > 1} {
+        error "buffer [$inst getName] on [$from getName] feeds a scan input and logic"
       }
     }
     $iterm disconnect

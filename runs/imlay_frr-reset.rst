@@ -1,0 +1,95 @@
+Reset mends on the routed release 1.2 top
+=========================================
+
+Release 1.2's top loses two cases of its reset rules when a reset pulse holds
+no rising edge of its own clock. Both were shown in simulation of release
+1.2's sources, and both are now runs of the bench tests/reset_pulse_tb.sv.
+
+The faults
+----------
+
+**APB reset.** The busy flag that the APB side keeps over its reset
+(``wait_engine``) was loaded during the reset from the synchronized engine
+busy and acknowledge alone. A pulse between the setup and access edges of a
+COMMAND write keeps the APB registers in reset on two edges only (A4 and A5
+after a write that completes on A3), and the engine's busy state, raised a
+few ``clk`` cycles after the request on A3, reaches the APB side's
+synchronizer output only after A5. The flag therefore stayed 0, and
+``STATUS`` read busy 0 while the engine waited for lane 0's next bubble. The
+engine's finish state then acknowledged the next command's request, so a
+counter read written meanwhile copied the holding registers of the earlier
+capture. Run ``apb_reset_pulse`` on release 1.2's copy
+(``make reset-pulse-before``)::
+
+  mismatch: APB reset between A0 and A1: STATUS.busy while the engine may still run the earlier command: expected 1, got 0, at 3420.000 ns
+  mismatch: lane 0 port 9 packet count: expected 1565 to 1617, got 950, at 3550.000 ns
+
+**Core reset.** A pulse with no ``clk`` edge inside holds the top's units
+in reset on two edges (E3 and E4 after a fall just past E0). The lanes'
+reset comes one and two registers later, so a lane loads its last result on
+E4, and the counters registered its repair event on E5, after their reset
+had ended, into a word whose valid bit had just been cleared. Run
+``core_reset_pulse`` on release 1.2's copy::
+
+  mismatch: core reset 50 ps after E0, last results on E4: lane 0 port 9 count after the reset: expected 0 packets 0 bytes, got 1 packets 1206 bytes, at 11160.000 ns
+
+The E4, E5 and E10 cases fail there in every lane; E1 to E3 pass on both
+copies.
+
+The mends
+---------
+
+``eco/reset.patch`` changes three files of release 1.2's copy:
+
+- ``frr_apb_regs``: ``request_seen`` keeps the request of the last two
+  ``apb_clk`` cycles. During a reset the busy flag loads it with the
+  engine's busy and acknowledge, and after the reset it clears only when all
+  of them read 0.
+- ``frr_command_engine``: ``withdrawn`` is set when the synchronized request
+  is low outside idle, and cleared in idle. The engine reads the request as
+  low while it is set, so it never acknowledges a later request for the
+  command it runs. This guard is not reached from the ports while the busy
+  flag holds, because no new command is accepted until the engine is idle.
+- ``frr_repair_counters``: the event register is also reset by the lane's
+  top register ``lane_reset_n``, which is low one edge after the counters'
+  own reset and as long.
+
+On the mended copy both runs pass, and the locked bench passes its 12 runs
+(``make reset-test``). Sign-off's function checks on the copy
+(``make reset-function``, ``make reset-mutants``): bench 16 of 16 runs,
+coverage 99.5% of lines and 99.3% of branches from the design's own bench,
+mutants 29 of 30 and 20 of 20 with the extra benches, and 28 of 30 with the
+design's own bench alone (one mutant is caught only by the RAM clock
+checker's bench, as in release 1.2). No drawn mutant fell in the new logic.
+The survivor is the counter adder's long carry, as in every release.
+
+The cells
+---------
+
+``flow/imlay_frr_reset/mends.tcl`` adds the mends as cells to the routed
+release 1.2 top, and ``flow/imlay_frr_reset/logic.tcl`` places them at the
+centre of the cells they connect to with every other cell locked, hangs each
+new register on the clock leaf of the register it follows, stitches it into
+a chain of its clock after the nearest chain flop and gives the touched nets
+new guides.
+
+==========================  ==================================================
+Mend                        Cells
+==========================  ==================================================
+APB busy flag               2 scan flops (``request_seen``), 3 INV, NAND3,
+                            NAND2, AO21 (the old next state as one term)
+Engine withdrawal           1 scan flop (``withdrawn``), 2 INV, AND2, NOR3,
+                            NAND2 in front of the 3 loads of the
+                            synchronized request
+Counter event registers     INV and NOR2 in each lane (8)
+==========================  ==================================================
+
+Before the layout was built, the same procedure was applied in a scratch
+session to release 1.2's synthesized netlist (with plain flops for the new
+registers), and sign-off's gate simulation ran on the result: the locked
+bench's 12 runs passed from three random starts and from all ones. The pulse
+bench, built against that netlist with the same cell models, passed both
+runs from two seeds. A Yosys equivalence proof of that netlist against the
+mended RTL's synthesized netlist did not finish in 30 minutes over the whole
+top and was stopped, so it proves nothing here; sign-off's ``rtl`` and
+``equiv`` checks judge the routed result.

@@ -225,6 +225,40 @@ ps of the bound; the gates' own clock pins have up to 72.7 ps of slew at SS
 to +1.8 ps; 61 of the 62 estimated cells were added; and release 1.1's items
 stand.
 
+### Release 1.2.1, resets shorter than a clock period
+
+Release 1.2.1 mends two faults of release 1.2's top that appear when a reset
+pulse holds no rising edge of its own clock (review rows T1 and T2 of
+*Imlay-FRR design review*). An APB reset between the setup and access edges
+of a COMMAND write that then completes left `STATUS.busy` at 0 while the
+engine still ran the command, so the next command was acknowledged when the
+first finished and reported done without running. A core reset with no
+`clk` edge inside let the lanes' last result be counted after the counters'
+reset had ended, so a count read 1 instead of 0. The mends (*Imlay-FRR
+specification*, sections "APB reset alone" and "Repair counters") are
+eco/reset.patch, which `make reset-src` applies after release 1.2's patches:
+the APB side keeps the request of the last two cycles in its busy flag
+during a reset, the engine withdraws a command whose request fell and never
+acknowledges a later request for it, and the counters hold their event
+register in reset through the lane's reset. No documented timing moves.
+
+tests/reset_pulse_tb.sv is the bench of these cases, an extra bench of the
+configuration `imlay_frr-reset` (signoff/imlay_frr_reset.toml). Its two runs
+sweep a 1.5 ns APB reset pulse over seven slots around a table write's
+COMMAND write, and a 100 ps core reset pulse over four offsets in the cycle
+and six last-result edges, with traffic in all four lanes. `make reset-test`
+runs the locked bench and this bench on the mended copy (both pass), and
+`make reset-pulse-before` runs this bench on release 1.2's copy, where both
+runs must fail (they do: busy 0 with a stale count of 950 packets against
+1,565 to 1,617, and a count of 1 packet in each lane after the core reset).
+
+The layout is an ECO on the routed release 1.2 top (`make reset-final`,
+flow/imlay_frr_reset/): 3 registers and 19 gates added by the logic stage,
+then release 1.1's route and hold repair stages and the final stage. The
+mends' cells were applied by the same procedure to release 1.2's synthesized
+netlist and simulated there: the locked bench's 12 runs from three random
+starts and all ones, and both runs of the pulse bench, passed.
+
 ### Release 1.3, power at sustained traffic and lane revision B
 
 Release 1.3 judges power and IR drop over the bench's throughput window
