@@ -302,6 +302,10 @@ memories, which gave 0.580% at the workload; revision B in failover itself
 was not run. signoff/pending lists the study runs' misses (the lane study's VSS drop,
 and the study tops' `levels`, which need a passing whole lane run).
 
+The release 1.3 top is built on release 1.2's top, so it lacks release
+1.2.1's reset mends, and it must be built again on release 1.2.1's top
+before it is declared.
+
 Open for release 1.3 (each in doc/release-1.3.rst): the release build and
 `--release` runs; the lane's Liberty port arcs moved by more than the 1.5 ps
 bound written before routing (up to 3.5 ps, 8.5 ps on `tw_data` at SS),
