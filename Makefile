@@ -155,7 +155,7 @@ signoff: lane-views top-final
 	$(MAKE) --no-print-directory power-final > $(SIGNOFF_LOGS)/power_stages.log 2>&1 \
 	  || { status=1; echo "signoff: the release 1.2 stages failed"; }; \
 	echo "signoff: revision B's lane and the release 1.3 top's stages"; \
-	$(MAKE) --no-print-directory lane-b-views top13-final > $(SIGNOFF_LOGS)/top13_stages.log 2>&1 \
+	$(MAKE) --no-print-directory lane-b-views lane-b-synth top13-final > $(SIGNOFF_LOGS)/top13_stages.log 2>&1 \
 	  || { status=1; echo "signoff: revision B's or the release 1.3 top's stages failed"; }; \
 	echo "signoff: the release 1.2.1 top's stages"; \
 	$(MAKE) --no-print-directory reset-final > $(SIGNOFF_LOGS)/reset_stages.log 2>&1 \
