@@ -16,6 +16,18 @@ top logic with its counter RAMs in the west arm.
 
 ## Status
 
+**Release 1.2 and the releases before it lose two cases of the reset rules
+when a reset pulse holds no rising edge of its own clock** (review rows T1
+and T2 of *Imlay-FRR design review*): after such an APB reset between the
+setup and access edges of a COMMAND write, `STATUS` can read busy 0 while
+the engine still runs the command, and the next command is then reported
+done without running; after such a core reset, a count can read 1 instead
+of 0. Release 1.2.1 mends both (section *Release 1.2.1, resets shorter than
+a clock period* below, draft notes in doc/release-1.2.1.rst). Its sources,
+bench, layout scripts and configuration are in place and its bench cases
+fail on release 1.2's sources and pass on its own, but its layout is not
+built and it is not signed off.
+
 Release 1.3 is in progress and not declared (section *Release 1.3, power at
 sustained traffic and lane revision B* below, draft notes in
 doc/release-1.3.rst). Its two designs, lane revision B and the release 1.3
@@ -364,7 +376,10 @@ The test command, which CI runs, is:
 It checks that the generated vectors match their generator, runs the model's
 self-test, the testbench (`make test`, which ends with a line 'N passed, M
 failed'), the counter adder's unit run (`make unit-test`), `signoff run
---only lock,design,bench` on both levels with coverage and mutants at the top, the lane flow through global placement with the
+--only lock,design,bench` on both levels with coverage and mutants at the top, the same
+bench, function and mutant runs on the patched copies of releases 1.1, 1.2,
+1.2.1 and 1.3 and of lane revision B, the reset pulse bench on release 1.2's
+copy (where it must fail), the lane flow through global placement with the
 floorplan and scan check (and that check failing on a spoiled database), and
 `signoff run --early` on the placed lane and the synthesized top.
 
@@ -375,9 +390,12 @@ floorplan and scan check (and that check failing on a spoiled database), and
 | `make unit-test` | Runs the counter adder alone on every carry boundary |
 | `make lane-final`, `make lane-views` | Lane flow to GDS, and its views for the top, one corner a session |
 | `make top-final` | Top flow to GDS, with the lane built first |
-| `make signoff` | Both levels from a clean checkout to GDS and the lane's `signoff run`, with the release 1.1 top's stages (`make eco-final`) beside it; the release 1.0 top's chain (`make top-ir`, `signoff run`, `make own-checks`) once the lane is signed off; the release 1.2 stages (`make power-final`) after release 1.1's; then the release 1.1 chain (`make eco-top-ir`, `signoff run signoff/imlay_frr_eco.toml`, `make eco-own-checks`) and the release 1.2 chain (`make power-top-ir`, `make power-signoff-run`, `make power-own-checks`) side by side, each chain logged in build/signoff/logs. It ran end to end for release 1.2, with one re-run noted in record *Release 1.2 build from a clean checkout* |
+| `make signoff` | Both levels from a clean checkout to GDS and the lane's `signoff run`, with the release 1.1 top's stages (`make eco-final`) beside it; the release 1.0 top's chain (`make top-ir`, `signoff run`, `make own-checks`) once the lane is signed off; the release 1.2 stages (`make power-final`) after release 1.1's; then revision B's lane, the release 1.3 top and the release 1.2.1 top's stages; then the release 1.1 chain (`make eco-top-ir`, `signoff run signoff/imlay_frr_eco.toml`, `make eco-own-checks`), the release 1.2 chain (`make power-top-ir`, `make power-signoff-run`, `make power-own-checks`) followed by the release 1.2.1 chain (`make reset-top-ir`, `make reset-signoff-run`, `make reset-own-checks`), and revision B's and the release 1.3 top's chain side by side, each chain logged in build/signoff/logs. It ran end to end for release 1.2, with one re-run noted in record *Release 1.2 build from a clean checkout* |
 | `make power-final` | The release 1.2 stages on the routed release 1.1 top, in build/power/imlay_frr |
 | `make power-test`, `make power-function`, `make power-mutants` | The bench of the release 1.2 copy with the RAM clock checker, and sign-off's function checks and mutants on it (in CI) |
+| `make reset-final` | The release 1.2.1 stages on the routed release 1.2 top, in build/reset/imlay_frr |
+| `make reset-test`, `make reset-pulse-before`, `make reset-function`, `make reset-mutants` | The locked bench and the reset pulse bench on the release 1.2.1 copy, the pulse bench on release 1.2's copy (each run must fail), and sign-off's function checks and mutants on the release 1.2.1 copy (in CI) |
+| `make reset-own-checks`, `make reset-spoiled` | Release 1.2's own checks and their planted faults on the release 1.2.1 top, documents in doc/*_reset.rst |
 | `make handoff` | Copies the views of the present builds into build/handoff with a manifest, and keeps the text views in handoff/ |
 | `make top-ir` | Sign-off's IR check of the top alone, with both IR runs' reports and voltage files copied into build/checks/ir_inputs for the IR sum |
 | `make own-checks` | Scan shift, four-state simulation, flat timing, clock report, partition budget report, cell figures, the IR sum across both levels and the lane boundary check |
