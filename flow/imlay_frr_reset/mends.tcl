@@ -1,5 +1,8 @@
 # Reset mends as cells
 
+# Name the new gates apart from the drain ECO's
+set eco_prefix reset_eco_
+
 # Read the registers the mends start from (QN gives each register's complement)
 set apb_reset_b [eco_pin_net apb_reset_n_reg QN]
 set request_b [eco_pin_net request_reg QN]

@@ -8,6 +8,9 @@ set eco_added {}
 set eco_changed {}
 set eco_new_flops {}
 set eco_flop_master SDFHx1_ASAP7_75t_L
+# Each ECO names its gates and nets with a prefix of its own, since earlier
+# ECOs on the same database used theirs.
+set eco_prefix eco_
 
 # Give a register name the escapes that the database keeps from the netlist
 proc eco_escaped {name} {
@@ -31,7 +34,11 @@ proc eco_pin_net {inst_name pin} {
 }
 
 proc eco_new_net {name} {
-  return [odb::dbNet_create [ord::get_db_block] eco_${name}_net]
+  set net [odb::dbNet_create [ord::get_db_block] $::eco_prefix${name}_net]
+  if {$net eq "NULL"} {
+    error "a net $::eco_prefix${name}_net is already in the database"
+  }
+  return $net
 }
 
 proc eco_master {name} {
@@ -44,7 +51,10 @@ proc eco_master {name} {
 
 # Add a cell whose output Y drives a new net, and return that net
 proc eco_gate {name master inputs} {
-  set inst [odb::dbInst_create [ord::get_db_block] [eco_master $master] eco_$name]
+  set inst [odb::dbInst_create [ord::get_db_block] [eco_master $master] $::eco_prefix$name]
+  if {$inst eq "NULL"} {
+    error "an instance $::eco_prefix$name is already in the database"
+  }
   foreach {pin net} $inputs {
     [$inst findITerm $pin] connect $net
   }
@@ -57,6 +67,9 @@ proc eco_gate {name master inputs} {
 # Add a scan flop under the name synthesis gives the register, and return its QN net
 proc eco_flop {name domain} {
   set inst [odb::dbInst_create [ord::get_db_block] [eco_master $::eco_flop_master] [eco_escaped $name]]
+  if {$inst eq "NULL"} {
+    error "an instance $name is already in the database"
+  }
   set net [eco_new_net [string map {. _ [ _ ] _} $name]_qn]
   [$inst findITerm QN] connect $net
   lappend ::eco_added $inst
