@@ -93,3 +93,45 @@ runs from two seeds. A Yosys equivalence proof of that netlist against the
 mended RTL's synthesized netlist did not finish in 30 minutes over the whole
 top and was stopped, so it proves nothing here; sign-off's ``rtl`` and
 ``equiv`` checks judge the routed result.
+
+The logic stage on the routed release 1.2 top
+---------------------------------------------
+
+The development build rebuilt releases 1.0.1, 1.1 and 1.2 from an empty
+folder at commits e253912 to a08a689, whose inputs of those stages are the
+release commits' own. The rebuilt netlists of the release 1.0.1, 1.1 and 1.2
+tops have the hashes of the hand-off manifest, and their func SDC files and
+the lane's views equal the committed hand-off files. The lane (SIGNOFF PASS,
+31 checks), the release 1.0.1 top (SIGNOFF PASS, 32 checks, with its own
+checks) and revision B (SIGNOFF PASS) were signed off on this build.
+
+The first logic stage on the release 1.2 top stopped at its first gate::
+
+  Error: logic.tcl, 16 invalid command name "NULL"
+
+Release 1.1's drain ECO had added an instance ``eco_apb_reset_n``, so odb's
+create returned NULL for the new gate of the same name. The reset ECO's
+gates and nets now take the prefix ``reset_eco_``, and a taken name stops
+the stage with a plain message. The second run of the stage::
+
+  Moved 5 loads of the synchronized request behind the withdrawal
+  Added 22 cells, 3 of them registers, and changed the D input of 5 registers
+  Stitched u_apb_regs.request_seen\[0\]_reg into chain 36 after u_apb_regs.engine_busy_sync_reg
+  Stitched u_apb_regs.request_seen\[1\]_reg into chain 36 after u_apb_regs.readback\[4\]\[8\]_reg
+  Stitched u_command_engine.withdrawn_reg into chain 34 after u_command_engine.opcode\[2\]_reg
+  max displacement            1.7 u
+
+The synchronized request has five loads in the routed top, against three in
+the synthesized netlist of the scratch check, because release 1.1's gates
+that capture opcode bit 2 read it too; every one of them reads the request
+as the mended RTL's ``request_live``. Chain 34 grows from 813 to 814 flops
+and chain 36 from 524 to 526. The registers hang on the leaves
+``clknet_3_3__leaf_clock_tap_apb`` (both ``request_seen``) and
+``clknet_leaf_17_clock_tap_lane0`` (``withdrawn``).
+
+What was not run
+----------------
+
+The route, repair and final stages of the release 1.2.1 top had not ended
+when this record was written, so no sign-off run, own check or figure of
+the release 1.2.1 layout stands yet.

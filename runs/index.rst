@@ -52,6 +52,7 @@ imlay_frr-power, second routed run     sign-off   +0.020      0          +0.002 
 imlay_frr-power-release                sign-off   +0.020      0          +0.002    \-        0      3,223
 frr_lane-b                             sign-off   +0.034      0          +0.001    \-        0      3,913
 imlay_frr-lane-b                       sign-off   +0.017      0          +0.002    \-        0      3,224
+imlay_frr-reset, logic stage           placement  \-          \-         \-        \-        \-     \-
 =====================================  =========  ==========  =========  ========  ========  =====  ==========
 
 Records: *frr_lane placement at 0.941 ns*, *frr_lane
@@ -71,5 +72,6 @@ build from a clean checkout* and *Counter RAM clock gating on the routed
 release 1.1 top* and *Release 1.2 build from a clean checkout* and *Power
 and IR of the released designs in the throughput window* and *Lane revision
 B: repair table clock gating on the routed lane* and *Release 1.3 top: the
-routed release 1.2 top with revision B's partitions*. The sign-off row's hold figure is the worst over SS, TT and FF,
+routed release 1.2 top with revision B's partitions* and *Reset mends on the
+routed release 1.2 top*. The sign-off row's hold figure is the worst over SS, TT and FF,
 and those of the top's routing rows over SS and FF.
