@@ -3,7 +3,7 @@ Imlay-FRR release 1.2.1
 
 Release 1.2.1 is not declared yet. Its sources, bench, layout scripts and
 sign-off configuration are in this repository, and its layout has not been
-built or signed off. It mends two faults of release 1.2's top that appear
+signed off. It mends two faults of release 1.2's top that appear
 when a reset pulse holds no rising edge of its own clock, as an ECO on the
 routed top of release 1.2. The lane partition is release 1.0.1's, and
 releases 1.0.1, 1.1 and 1.2 stay buildable from the same commit.
@@ -56,7 +56,9 @@ Stage          Work
 eco_1_logic    Adds the mends as 22 cells (3 scan flops, 19 gates), placed
                beside the cells they connect to without moving a cell of
                release 1.2, hangs each new register on its neighbour's clock
-               leaf and stitches it into a chain of its clock
+               leaf and stitches it into a chain of its clock. The lane's
+               reset joins the reset input of the AND that feeds each event
+               register, so the path from the lane gains no cell
 eco_2_route    Release 1.1's route stage on the touched nets
 eco_3_repair   Release 1.1's hold repair by added buffers on the extracted
                wires
@@ -88,8 +90,10 @@ with its own checks (``make reset-own-checks``, ``make reset-spoiled``).
 Open
 ----
 
-- The layout has not been built, so no sign-off figure stands for this
-  release.
+- The layout of the present logic stage has not been routed, so no
+  sign-off figure stands for this release. A first layout missed setup on
+  lane 3's event path and was replaced (record *Reset mends on the routed
+  release 1.2 top*).
 - The engine's withdrawal is not reached from the ports while the APB side's
   busy flag holds, so no bench run tells it apart from release 1.2's engine.
 - The items of release 1.2 stand (*Imlay-FRR release 1.2*, and the README).

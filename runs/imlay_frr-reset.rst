@@ -81,7 +81,8 @@ APB busy flag               2 scan flops (``request_seen``), 3 INV, NAND3,
 Engine withdrawal           1 scan flop (``withdrawn``), 2 INV, AND2, NOR3,
                             NAND2 in front of the 3 loads of the
                             synchronized request
-Counter event registers     INV and NOR2 in each lane (8)
+Counter event registers     INV and AND2 in each lane (8), on the reset
+                            input of the AND that feeds the event register
 ==========================  ==================================================
 
 Before the layout was built, the same procedure was applied in a scratch
@@ -129,9 +130,44 @@ and chain 36 from 524 to 526. The registers hang on the leaves
 ``clknet_3_3__leaf_clock_tap_apb`` (both ``request_seen``) and
 ``clknet_leaf_17_clock_tap_lane0`` (``withdrawn``).
 
+The first route
+---------------
+
+That first layout routed its touched nets with no rule marker in 1,309 s.
+The repair stage's timing on the extracted wires, with scan enable free,
+read a setup miss at SS that release 1.2's stage did not have::
+
+  routed and extracted ECO, scan enable free, before repair
+    SS setup worst -0.135 total -0.812
+
+(release 1.2: -0.027 and -0.618, on shift paths). A timing run of the
+routed database in the func mode, on wires estimated from placement, gave
+the cause: lane 3's ``rep_valid`` reaches ``u_counters3.event_valid_reg``
+through the old AND and the two new gates, and the NOR2x1 drove the long
+wire to the register alone::
+
+  469.7   786.5 ^ u_lane3/rep_valid (frr_lane)
+  120.5  1060.6 ^ _20765_/Y (AND2x2_ASAP7_75t_R)
+  104.8  1165.4 v reset_eco_event_valid3_b/Y (INVx1_ASAP7_75t_R)
+  185.0  1350.4 ^ reset_eco_event_valid3_next/Y (NOR2x1_ASAP7_75t_R)   slew 338.1, 21.0 fF
+   -34.9  slack (VIOLATED)
+
+The counters sit in the west arm and lane 3 furthest east, so this path is
+the longest of the four. The mend's gates no longer stand on it: the lane's
+reset now joins the core reset on the AND's reset input (an INVx2 of the
+boundary register's QN and an AND2x2 with the core reset net the AND read
+before), so the path from the lane keeps the cells it had in release 1.2.
+The stage finds that input by tracing each input net of the AND back through
+buffers and inverters to ``core_reset_n_reg``, and stops unless exactly one
+input leads there. A dry run of the changed stage on the same start, timed
+the same way, gave +332.0 ps at ``u_counters3.event_valid_reg/D`` and
++680.8 ps at ``u_command_engine.withdrawn_reg/D``. The changed cells passed
+the same scratch check on release 1.2's synthesized netlist as the first
+ones: sign-off's gate simulation of the locked bench's 12 runs from three
+random starts and all ones, and both runs of the pulse bench from two seeds.
+
 What was not run
 ----------------
 
-The route, repair and final stages of the release 1.2.1 top had not ended
-when this record was written, so no sign-off run, own check or figure of
-the release 1.2.1 layout stands yet.
+The layout of the changed logic stage was not routed in this build, so no
+sign-off run, own check or figure of the release 1.2.1 layout stands yet.

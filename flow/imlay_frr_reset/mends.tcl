@@ -41,10 +41,49 @@ set live_b [eco_gate request_live_b NAND2x1_ASAP7_75t_R [list A $request_sync B 
 puts "Moved [eco_move_loads $request_sync_b $live_b] loads of the synchronized request behind the withdrawal"
 
 # Counters: hold the event register in reset through the lane's reset too
+# The event register's D is an AND of the lane's rep_valid and the core reset.
+# The lane's reset joins the reset input, so the path from the lane, which is
+# long for lanes far from their counters, gains no cell.
+proc reset_input {driver} {
+  set found {}
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+      set source [$net getFirstOutput]
+      if {$source eq "NULL"} {
+        break
+      }
+      set inst [$source getInst]
+      if {[$inst getName] eq "core_reset_n_reg"} {
+        lappend found $iterm
+        break
+      }
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[$driver getName] has [llength $found] inputs from the core reset, not one"
+  }
+  return [lindex $found 0]
+}
+
 for {set lane 0} {$lane < 4} {incr lane} {
   set lane_reset_b [eco_pin_net u_boundary${lane}.lane_reset_n_reg QN]
-  set old [eco_pin_net u_counters${lane}.event_valid_reg D]
-  set old_b [eco_gate "event_valid${lane}_b" INVx1_ASAP7_75t_R [list A $old]]
-  eco_move_d u_counters${lane}.event_valid_reg [eco_gate "event_valid${lane}_next" NOR2x1_ASAP7_75t_R \
-    [list A $old_b B $lane_reset_b]]
+  set driver [[eco_pin_net u_counters${lane}.event_valid_reg D] getFirstOutput]
+  if {$driver eq "NULL" || ![string match AND2* [[[$driver getInst] getMaster] getName]]} {
+    error "u_counters${lane}.event_valid_reg/D is not driven by an AND2"
+  }
+  set term [reset_input [$driver getInst]]
+  set core_reset [$term getNet]
+  set lane_reset [eco_gate "lane_reset${lane}" INVx2_ASAP7_75t_R [list A $lane_reset_b]]
+  set both [eco_gate "event_reset${lane}" AND2x2_ASAP7_75t_R [list A $core_reset B $lane_reset]]
+  $term disconnect
+  $term connect $both
+  puts "Event register of lane $lane: [[$driver getInst] getName]/[[$term getMTerm] getName] takes both resets"
 }

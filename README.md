@@ -25,8 +25,8 @@ done without running; after such a core reset, a count can read 1 instead
 of 0. Release 1.2.1 mends both (section *Release 1.2.1, resets shorter than
 a clock period* below, draft notes in doc/release-1.2.1.rst). Its sources,
 bench, layout scripts and configuration are in place and its bench cases
-fail on release 1.2's sources and pass on its own, but its layout is not
-built and it is not signed off.
+fail on release 1.2's sources and pass on its own, but its layout with the
+present logic stage is not routed and it is not signed off.
 
 Release 1.3 is in progress and not declared (section *Release 1.3, power at
 sustained traffic and lane revision B* below, draft notes in
@@ -269,7 +269,12 @@ flow/imlay_frr_reset/): 3 registers and 19 gates added by the logic stage,
 then release 1.1's route and hold repair stages and the final stage. The
 mends' cells were applied by the same procedure to release 1.2's synthesized
 netlist and simulated there: the locked bench's 12 runs from three random
-starts and all ones, and both runs of the pulse bench, passed.
+starts and all ones, and both runs of the pulse bench, passed. A first
+layout put two gates on lane 3's long `rep_valid` path to its counters and
+missed setup there (-34.9 ps on placement-estimated wires, record *Reset
+mends on the routed release 1.2 top*); the lane's reset now joins the core
+reset on that AND's reset input instead, and that layout is still to be
+routed and signed off.
 
 ### Release 1.3, power at sustained traffic and lane revision B
 
