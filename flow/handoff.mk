@@ -5,7 +5,7 @@ HANDOFF_KEEP := handoff
 HANDOFF_KEEP_BYTES := 2097152
 # Sign-off keeps its reports under the repository's build link, whatever BUILD names.
 HANDOFF_SIGNOFF := build/signoff/frr_lane build/signoff/imlay_frr build/signoff/imlay_frr-eco build/signoff/imlay_frr-power \
-  build/signoff/frr_lane-b build/signoff/imlay_frr-lane-b build/signoff/imlay_frr-reset
+  build/signoff/imlay_frr-reset
 
 # List the lane views as copy:source:stage
 HANDOFF_LANE = \
@@ -93,12 +93,15 @@ HANDOFF_DOCS := \
   doc/clock_report_eco.rst:doc/clock_report_eco.rst:checkout \
   doc/budgets_power.rst:doc/budgets_power.rst:checkout \
   doc/clock_report_power.rst:doc/clock_report_power.rst:checkout \
-  doc/budgets_top13.rst:doc/budgets_top13.rst:checkout \
-  doc/clock_report_top13.rst:doc/clock_report_top13.rst:checkout \
   doc/budgets_reset.rst:doc/budgets_reset.rst:checkout \
   doc/clock_report_reset.rst:doc/clock_report_reset.rst:checkout
+HANDOFF_DOCS13 := \
+  doc/budgets_top13.rst:doc/budgets_top13.rst:checkout \
+  doc/clock_report_top13.rst:doc/clock_report_top13.rst:checkout
 
-HANDOFF_VIEWS = $(HANDOFF_LANE) $(HANDOFF_TOP) $(HANDOFF_ECO) $(HANDOFF_POWER) $(HANDOFF_LANE_B) $(HANDOFF_TOP13) $(HANDOFF_RESET) $(HANDOFF_DOCS)
+# The declared releases' views. Release 1.3 is not declared, so revision B's and its top's views
+# (HANDOFF_LANE_B, HANDOFF_TOP13, HANDOFF_DOCS13) stay out of the manifest.
+HANDOFF_VIEWS = $(HANDOFF_LANE) $(HANDOFF_TOP) $(HANDOFF_ECO) $(HANDOFF_POWER) $(HANDOFF_RESET) $(HANDOFF_DOCS)
 
 # No stage writes the shift mode's constraints, so the constraints file itself is handed over.
 HANDOFF_NOTES := \

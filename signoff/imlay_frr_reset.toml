@@ -46,9 +46,10 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# The bound was set before the first routed run: 22 cells of the logic stage
-# (3 registers and 19 gates) and 18 hold buffers, three on each of the six scan
-# links that the 3 new registers make or change. Fill is not counted.
+# The bound was set before the first routed run, from 22 cells of the logic
+# stage (3 registers and 19 gates) and 18 hold buffers, three on each of the six
+# scan links that the 3 new registers make or change. The logic stage now adds
+# 23, with a buffer on lane 3's long lane reset wire. Fill is not counted.
 [[goal]]
 figure = "cells_added"
 max = 40

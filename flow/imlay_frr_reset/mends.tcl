@@ -73,6 +73,11 @@ proc reset_input {driver} {
   return [lindex $found 0]
 }
 
+# A span, register to AND, above which the lane's reset gets a buffer. Driving
+# lane 3's span of 176 um, 143 um of routed wire, an INVx2 gave a 341 ps edge at
+# SS and an INVx6 252 ps, against the 320 ps limit; lane 2's INVx2, over 104 um,
+# gave 93 ps.
+set reset_span_um 150
 for {set lane 0} {$lane < 4} {incr lane} {
   set lane_reset_b [eco_pin_net u_boundary${lane}.lane_reset_n_reg QN]
   set driver [[eco_pin_net u_counters${lane}.event_valid_reg D] getFirstOutput]
@@ -82,6 +87,15 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set term [reset_input [$driver getInst]]
   set core_reset [$term getNet]
   set lane_reset [eco_gate "lane_reset${lane}" INVx2_ASAP7_75t_R [list A $lane_reset_b]]
+  # Over a long span the wire's resistance sets the edge, whatever the inverter's size,
+  # so a lane whose boundary register stands far from the AND gets a buffer halfway.
+  lassign [eco_centre [eco_find_inst u_boundary${lane}.lane_reset_n_reg]] reg_x reg_y
+  lassign [eco_centre [$driver getInst]] and_x and_y
+  set span [expr {(abs($reg_x - $and_x) + abs($reg_y - $and_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {$span > $reset_span_um} {
+    set lane_reset [eco_gate "lane_reset${lane}_far" BUFx4_ASAP7_75t_R [list A $lane_reset]]
+    puts [format "Lane reset of lane %d: %.1f um to the AND, buffered halfway" $lane $span]
+  }
   set both [eco_gate "event_reset${lane}" AND2x2_ASAP7_75t_R [list A $core_reset B $lane_reset]]
   $term disconnect
   $term connect $both
