@@ -166,8 +166,105 @@ the same scratch check on release 1.2's synthesized netlist as the first
 ones: sign-off's gate simulation of the locked bench's 12 runs from three
 random starts and all ones, and both runs of the pulse bench from two seeds.
 
+The second layout
+-----------------
+
+The logic stage that puts the lane's reset on the AND's reset input routed
+its 82 touched nets with no rule marker in 1,314 s. The repair stage added 6
+hold buffers and routed 41 nets with no marker::
+
+  routed and extracted ECO, scan enable free, before repair
+    SS setup worst -0.027 total -0.670
+  routed, extracted, signed-off view
+    SS setup worst 0.020 total 0.000
+    SS hold worst 0.009 total 0.000
+    FF hold worst 0.002 total 0.000
+
+The scan-enable-free setup miss is release 1.2's own (-0.027 ns, on shift
+paths, which the shift mode times at +0.109 ns). Its whole run
+(``make reset-signoff-run``) failed one check and was stopped before its
+last checks had run::
+
+  FAIL  electrical   11 of 13 items passed, 196 s
+          fail slew/func/SS: 1 pins over; worst reset_eco_event_reset3/B 0.3413 ns (at most 0.32)
+          fail slew/shift/SS: 1 pins over; worst reset_eco_event_reset3/B 0.3413 ns (at most 0.32)
+
+The other 25 checks that had ended passed, and every own check
+(``make reset-own-checks``) passed on that layout. Lane 3's boundary
+register stands at x = 269 um and the AND in front of its counters' event
+register at x = 80 um. The stage placed the new INVx2 between them, at
+(222.8, 179.6) um, so it drove 143 um of routed wire (29.6 fF) alone. The
+wire's resistance set the edge: with the SS SPEF of that layout, timing the
+same net with the inverter swapped gave 288 ps (INVx3), 269 ps (INVx4),
+258 ps (INVx5) and 252 ps (INVx6). Lane 2's INVx2, 104 um from register to
+AND, gave 93 ps, and lanes 0 and 1 less.
+
+The logic stage now adds a BUFx4 behind the inverter of each lane whose
+boundary register stands more than 150 um (Manhattan) from the AND, which
+is lane 3 alone (175.9 um). The stage's placement takes both cells to
+about a third and two thirds of the span. On the global-route estimate of
+a dry run of the changed stage, the AND's input has a 124 ps edge at SS and
+the buffer's input 184 ps (the first layout's estimate, 359 ps, had come
+out at 341 ps once routed).
+
+The present layout
+------------------
+
+The third logic stage added 23 cells, 3 of them registers, with the same
+stitching and clock leaves as before. Its 83 touched nets routed with no
+rule marker in 1,443 s, and the repair stage added 6 hold buffers
+(``hold11862`` to ``hold11868``) and routed 38 nets with no marker. The
+repair stage's summary is the second layout's, line for line. The routed
+top has 23,859 cells and 3,226.5 um2 of cell area (release 1.2: 23,830 and
+3,223.4 um2), and the edge at ``reset_eco_event_reset3/B`` is 114.9 ps at
+SS on the extracted wires.
+
+.. image:: imlay_frr_reset_routed.png
+
+Sign-off of the present layout
+------------------------------
+
+``make reset-signoff-run RESET_SIGNOFF_ARGS=--record`` on the development
+build, with the SDC that the final stage wrote kept as
+``handoff/imlay_frr_reset/imlay_frr_reset_func.sdc`` (equal to release 1.2's
+byte for byte)::
+
+  PASS  electrical   13 of 13 items passed, 234 s
+  PASS  slack        42 of 42 items passed, 234 s
+  PASS  mutants      2 of 2 items passed, 2412 s
+  PASS  drc          3 of 3 items passed, 2901 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  faults       5 of 5 items passed, 1091 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_mheaders_per_s=4184 synth_cells=15307 die_area_um2=1.0295e+05 core_area_um2=1.0155e+05 cell_area_um2=3226.5 wire_length_um=3.4465e+05 power_mw=174.22 period_ns=0.941 setup_slack_ns=0.019969 hold_slack_ns=0.00238 timed_endpoints=28202 exceptions=30 excepted_endpoints=11020 max_delays_ns=8.191
+  SIGNOFF PASS imlay_frr-reset: 32 passed; not applicable: antenna, record
+
+Slacks: setup +0.020 (func SS), +0.109 (shift SS), hold +0.009 (SS) and
++0.002 (FF) ns; release 1.2's hold at SS was +0.022. Cells added 29 (23 and
+6 hold buffers), removed 0, moved 0; 81 nets rerouted. Power 174.22 mW, as
+release 1.2. Coverage 99.5% of lines and 99.3% of branches, mutants 29 of
+30 and 20 of 20.
+
+``make reset-top-ir`` gave 0.736% on VDD and 0.391% on VSS, and every own
+check passed (``make reset-own-checks``): scan shift through 37 chains (the
+longest 814 flops), four-state, flat timing (setup +31.6 ps at SS, hold
++9.0 ps at SS and +2.4 ps at FF), the clock report (``clk`` insertion 573.3
+and 370.9 ps, skew 76.6 and 58.1 ps at SS and FF; RAM clock leads 31.6 to
+39.3 ps at SS), the RAM clock gates, the budget report (every budget kept,
+least margin +1.9 ps in functional hold at FF, ``u_lane3``
+``out_data[181]``), cell figures (hold buffers 4.08% of cell area, no SLVT
+cell), IR across both levels (1.390% VDD, 1.135% VSS at ``u_lane0``) and
+the boundary check. ``make reset-spoiled`` saw every planted fault fail its
+check. The generated reports are doc/flat_timing_reset.rst,
+doc/clock_report_reset.rst and doc/budgets_reset.rst.
+
+On the same build, the release 1.2 top's whole run
+(``make power-signoff-run``) gave SIGNOFF PASS with 33 checks, ``record``
+comparing its committed row.
+
 What was not run
 ----------------
 
-The layout of the changed logic stage was not routed in this build, so no
-sign-off run, own check or figure of the release 1.2.1 layout stands yet.
+The release 1.2.1 top was not run over the bench's throughput window. The
+worst functional hold path at SS (+0.009 ns) was not read. The Yosys
+equivalence proof of the scratch netlist was stopped unfinished, as above.

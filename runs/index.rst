@@ -53,6 +53,8 @@ imlay_frr-power-release                sign-off   +0.020      0          +0.002 
 frr_lane-b                             sign-off   +0.034      0          +0.001    \-        0      3,913
 imlay_frr-lane-b                       sign-off   +0.017      0          +0.002    \-        0      3,224
 imlay_frr-reset, logic stage           placement  \-          \-         \-        \-        \-     \-
+imlay_frr-reset, second layout         sign-off   +0.020      0          +0.009    \-        \-     3,226
+imlay_frr-reset                        sign-off   +0.020      0          +0.009    \-        0      3,226
 =====================================  =========  ==========  =========  ========  ========  =====  ==========
 
 Records: *frr_lane placement at 0.941 ns*, *frr_lane

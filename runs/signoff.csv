@@ -81,3 +81,17 @@ imlay_frr-power,setup_slack_ns,0.020229
 imlay_frr-power,synth_cells,15297
 imlay_frr-power,timed_endpoints,28190
 imlay_frr-power,wire_length_um,344011
+imlay_frr-reset,bench_mheaders_per_s,4184
+imlay_frr-reset,cell_area_um2,3226.48
+imlay_frr-reset,core_area_um2,101546
+imlay_frr-reset,die_area_um2,102952
+imlay_frr-reset,excepted_endpoints,11020
+imlay_frr-reset,exceptions,30
+imlay_frr-reset,hold_slack_ns,0.00238
+imlay_frr-reset,max_delays_ns,8.191
+imlay_frr-reset,period_ns,0.941
+imlay_frr-reset,power_mw,174.224
+imlay_frr-reset,setup_slack_ns,0.019969
+imlay_frr-reset,synth_cells,15307
+imlay_frr-reset,timed_endpoints,28202
+imlay_frr-reset,wire_length_um,344650

@@ -16,17 +16,21 @@ top logic with its counter RAMs in the west arm.
 
 ## Status
 
-**Release 1.2 and the releases before it lose two cases of the reset rules
-when a reset pulse holds no rising edge of its own clock** (review rows T1
-and T2 of *Imlay-FRR design review*): after such an APB reset between the
-setup and access edges of a COMMAND write, `STATUS` can read busy 0 while
-the engine still runs the command, and the next command is then reported
-done without running; after such a core reset, a count can read 1 instead
-of 0. Release 1.2.1 mends both (section *Release 1.2.1, resets shorter than
-a clock period* below, draft notes in doc/release-1.2.1.rst). Its sources,
-bench, layout scripts and configuration are in place and its bench cases
-fail on release 1.2's sources and pass on its own, but its layout with the
-present logic stage is not routed and it is not signed off.
+Release 1.2.1 is the current release (notes in doc/release-1.2.1.rst, with
+its figures beside release 1.2's). It mends two faults of release 1.2 and the
+releases before it, which lose two cases of the reset rules when a reset
+pulse holds no rising edge of its own clock (review rows T1 and T2 of
+*Imlay-FRR design review*): after such an APB reset between the setup and
+access edges of a COMMAND write, `STATUS` could read busy 0 while the engine
+still ran the command, and the next command was then reported done without
+running; after such a core reset, a count could read 1 instead of 0. The
+mends are an ECO on the routed release 1.2 top, 23 cells and 6 hold buffers
+(section *Release 1.2.1, resets shorter than a clock period* below). On the
+development build that rebuilt releases 1.0.1 to 1.2 from committed files,
+the release 1.2.1 top gave SIGNOFF PASS (32 checks, with `record` writing
+its row) with every own check passing, beside SIGNOFF PASS on the lane (31 checks) and on the release
+1.0.1 (32), 1.1 (33) and 1.2 (33) tops (record *Reset mends on the routed
+release 1.2 top*).
 
 Release 1.3 is in progress and not declared (section *Release 1.3, power at
 sustained traffic and lane revision B* below, draft notes in
@@ -43,10 +47,12 @@ run), and every released top (1.0.1, 1.1, 1.2) holds four copies of it. The
 tops meet their 1.2% share in the window (1.178% VDD for 1.0.1 and 1.1,
 0.885% for 1.2), and the sums across levels stay within 2% (1.621% VDD,
 1.342% VSS). Release 1.2 draws 216.1 mW in the window, against 174.2 mW over
-the whole run on which its 195 mW goal was set.
+the whole run on which its 195 mW goal was set. Release 1.2.1's top holds the
+same lane, and was not measured in the window.
 
-Release 1.2 is the current release, commit 6518f09 (notes in
-doc/release-1.2.rst, with its figures beside release 1.1's). It gates the counter RAMs'
+Release 1.2, commit 6518f09 (notes in doc/release-1.2.rst, with its
+figures beside release 1.1's), stays buildable from this commit and has the
+reset faults above. It gates the counter RAMs'
 clocks as a power ECO on the routed release 1.1 top (section *Release 1.2,
 counter RAM clock gating* below): 174.2 mW in the workload against 217.0 mW.
 Its clean-checkout build gave SIGNOFF PASS on the lane (31 checks), the
@@ -265,16 +271,35 @@ runs must fail (they do: busy 0 with a stale count of 950 packets against
 1,565 to 1,617, and a count of 1 packet in each lane after the core reset).
 
 The layout is an ECO on the routed release 1.2 top (`make reset-final`,
-flow/imlay_frr_reset/): 3 registers and 19 gates added by the logic stage,
-then release 1.1's route and hold repair stages and the final stage. The
-mends' cells were applied by the same procedure to release 1.2's synthesized
-netlist and simulated there: the locked bench's 12 runs from three random
-starts and all ones, and both runs of the pulse bench, passed. A first
-layout put two gates on lane 3's long `rep_valid` path to its counters and
-missed setup there (-34.9 ps on placement-estimated wires, record *Reset
-mends on the routed release 1.2 top*); the lane's reset now joins the core
-reset on that AND's reset input instead, and that layout is still to be
-routed and signed off.
+flow/imlay_frr_reset/): 23 cells added by the logic stage (3 registers, 19
+gates and a buffer on lane 3's 176 um lane reset wire), then release 1.1's
+route and hold repair stages (6 hold buffers) and the final stage, with no
+cell of release 1.2 moved or removed and 81 nets rerouted. The lane's reset
+joins the core reset on the reset input of the AND in front of each event
+register, so the long `rep_valid` paths from the lanes keep their cells
+(record *Reset mends on the routed release 1.2 top* gives the two earlier
+layouts: one missed setup on lane 3's `rep_valid` path, the next failed the
+slew limit on lane 3's lane reset wire). Figures of the development build
+(whole run `imlay_frr-reset` and `make reset-own-checks`; every figure beside
+release 1.2's in doc/release-1.2.1.rst):
+
+| Target | Limit | Release 1.2.1 top | Run |
+|---|---|---|---|
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks (`record` writing the row) | whole run |
+| Setup, func and shift, SS | at least 0 | +0.020, +0.109 ns | whole run |
+| Hold, func, SS and FF | at least 0 | +0.009, +0.002 ns | whole run |
+| Power, workload | at most 195 mW | 174.2 mW | whole run |
+| Cells added, removed, moved | at most 40, 0, 0 | 29, 0, 0 | whole run |
+| IR drop at the top, VDD and VSS | at most 1.2% | 0.736%, 0.391% | `make reset-top-ir` |
+| IR drop across both levels | at most 2% per rail | 1.390% VDD, 1.135% VSS | `make reset-ir-levels` |
+| Flat timing | at least 0 | setup +31.6 ps at SS, hold +2.4 ps at FF | `make reset-flat-timing` |
+| Partition budgets | every budget kept | kept; least margin +1.9 ps (func hold at FF, `u_lane3` `out_data[181]`) | `make reset-budget-report` |
+| Scan shift | every chain | 37 chains, the longest 814 flops | `make reset-scan-shift` |
+| Coverage, mutants | 90%; 85% and 70% | 99.5% and 99.3%; 29 of 30 and 20 of 20 | whole run |
+
+Scripts of the two earlier layouts are not kept apart: the present logic
+stage replaced them in flow/imlay_frr_reset/mends.tcl, and commits 948ee14
+(first) and 3d3d18c (second) hold them.
 
 ### Release 1.3, power at sustained traffic and lane revision B
 
