@@ -1,8 +1,10 @@
 Imlay-FRR release 1.2.1
 =======================
 
-Release 1.2.1 is the commit of this repository that added this note; the
-README names it. It mends two faults of release 1.2's top that appear when a
+Release 1.2.1 is commit 26b0741 of this repository; the README names it.
+The commit after it adds only the hand-off manifest that ``make handoff``
+wrote on the release checkout at 26b0741, the results of the ``--release``
+runs, and names the release here and in the README. It mends two faults of release 1.2's top that appear when a
 reset pulse holds no rising edge of its own clock, as an ECO on the routed
 top of release 1.2. The lane partition is release 1.0.1's, and releases
 1.0.1, 1.1 and 1.2 stay buildable from the same commit.
@@ -103,8 +105,21 @@ Release 1.2.1 top, own checks     every check passed, and every planted
                                   fault failed its check
 ================================  ==========================================
 
-The release 1.2.1 top's ``--release`` run is made on a checkout of the
-release commit with the same build folder; the README gives its result.
+``signoff run --release`` then passed on a checkout of the release commit
+26b0741 itself, with the same build folder: on the lane (SIGNOFF PASS, 31
+checks) and on the release 1.2.1 top (SIGNOFF PASS, 33 checks, ``record``
+comparing the committed row). A first release run of the top, started at
+the same moment as the lane's, failed its ``levels`` check ("no run of its
+own has judged this GDS"), since the lane's run had just emptied the lane's
+report folder; it was stopped and run again once the lane's run had ended.
+
+The hand-off manifest of this release (``handoff/manifest.tsv``, written at
+26b0741) lists 47 files: the views of the lane and of the release 1.0.1,
+1.1, 1.2 and 1.2.1 tops, and the generated reports. Against release 1.2's
+manifest, the netlists, LEF, Liberty, SDC and reports of releases 1.0.1 to
+1.2 have the same SHA-256 sums; their GDS and SPEF files, written again by
+this build, have new sums, which were not traced further. Release 1.3 is
+not declared, so its views stay out of the manifest.
 
 Figures
 -------

@@ -262,6 +262,22 @@ On the same build, the release 1.2 top's whole run
 (``make power-signoff-run``) gave SIGNOFF PASS with 33 checks, ``record``
 comparing its committed row.
 
+Release runs
+------------
+
+On a checkout of the release commit 26b0741 with the same build folder,
+``signoff run signoff/frr_lane.toml --release`` gave SIGNOFF PASS (31
+checks) and ``signoff run signoff/imlay_frr_reset.toml --release`` SIGNOFF
+PASS (33 checks, ``record`` comparing the committed row). The top's first
+release run had started at the same moment as the lane's and failed::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail frr_lane: no run of its own has judged this GDS; see 'signoff help levels'
+
+since the lane's run had just emptied the lane's report folder, which the
+top's ``levels`` check reads first. It was stopped before its last checks,
+and run again after the lane's run had ended.
+
 What was not run
 ----------------
 

@@ -16,8 +16,8 @@ top logic with its counter RAMs in the west arm.
 
 ## Status
 
-Release 1.2.1 is the current release (notes in doc/release-1.2.1.rst, with
-its figures beside release 1.2's). It mends two faults of release 1.2 and the
+Release 1.2.1 is the current release, commit 26b0741 (notes in
+doc/release-1.2.1.rst, with its figures beside release 1.2's). It mends two faults of release 1.2 and the
 releases before it, which lose two cases of the reset rules when a reset
 pulse holds no rising edge of its own clock (review rows T1 and T2 of
 *Imlay-FRR design review*): after such an APB reset between the setup and
@@ -30,7 +30,8 @@ development build that rebuilt releases 1.0.1 to 1.2 from committed files,
 the release 1.2.1 top gave SIGNOFF PASS (32 checks, with `record` writing
 its row) with every own check passing, beside SIGNOFF PASS on the lane (31 checks) and on the release
 1.0.1 (32), 1.1 (33) and 1.2 (33) tops (record *Reset mends on the routed
-release 1.2 top*).
+release 1.2 top*), and `signoff run --release` passed on the lane (31
+checks) and the release 1.2.1 top (33 checks) on a checkout of 26b0741.
 
 Release 1.3 is in progress and not declared (section *Release 1.3, power at
 sustained traffic and lane revision B* below, draft notes in
@@ -354,7 +355,9 @@ bound written before routing (up to 3.5 ps, 8.5 ps on `tw_data` at SS),
 while the top's flat timing and budgets stay positive; revision B's hold at
 FF (+1.2 ps) and VDD drop in the window (0.737%) are close to their limits;
 a stuck-high read enable survives the design's own bench and only the
-checker bench catches it.
+checker bench catches it. Its views in handoff/frr_lane_b and
+handoff/imlay_frr_lane_b are from its development build, and `make handoff`
+leaves them out of the manifest until it is declared.
 
 ### RTL freeze
 
@@ -391,6 +394,10 @@ a report, a review finding or a failing test.
   notes, figures and open items in doc/release-1.1.rst.
 - Release 1.2: the counter RAM clock gates, signed off from a clean
   checkout, with its notes, figures and open items in doc/release-1.2.rst.
+- Release 1.2.1: the mends of resets shorter than a clock period, signed
+  off on the development build that rebuilt releases 1.0.1 to 1.2 from
+  committed files, with its notes, figures and open items in
+  doc/release-1.2.1.rst.
 
 ## Using the repository
 
